@@ -210,10 +210,11 @@ rst_mc_n
 
 * The assertion is seen at once: from the first clk_mc edge after ``rst_mc_n`` falls, every
   AXI ready and valid output is low and no new DRAM command is issued.
-* For 48 more cycles the block only finishes what it has issued to the DRAM: the write data of
+* For 96 more cycles the block only finishes what it has issued to the DRAM: the write data of
   every issued WR is sent, and the read data of every issued RD is taken and dropped. Then the
-  clk_mc logic and the divided clocks are reset. ``rst_mc_n`` must stay low for at least 64
-  cycles.
+  clk_mc logic and the divided clocks are reset. ``rst_mc_n`` must stay low for at least 128
+  cycles. The 96 cycles cover the last write data at TPHY_WRLAT 31 (66 cycles after its WR) and
+  the last read data at TRDDATA_EN 31 with the PHY's largest read latency (82 cycles).
 * ``dfiC_clk`` stops low while the partition is reset. Its first rising edge comes after the
   release. No DFI command, write data enable or read data enable is driven from the moment the
   partition is reset to the first command of the recovery.
@@ -280,8 +281,9 @@ A RD or WR moves 64 bytes in two consecutive clk_dfi cycles, bytes 0 to 31 first
 issued in clk_dfi cycle n, ``dfi_wrdata_en`` is high in cycles n + TPHY_WRLAT and
 n + TPHY_WRLAT + 1 with the data and mask. For a RD issued in cycle n, ``dfi_rddata_en`` is high
 in cycles n + TRDDATA_EN and n + TRDDATA_EN + 1. The PHY returns the data of each RD as two
-cycles of ``dfi_rddata_valid``, in the order of the RDs, at any later time. The partition takes
-read data in every cycle and never holds it off.
+cycles of ``dfi_rddata_valid``, in the order of the RDs, starting at most 8 clk_dfi cycles
+after the first ``dfi_rddata_en`` cycle of that RD. The partition takes read data in every cycle
+and never holds it off.
 
 The timing rules are those of the APB register table. A command's time is its clk_mc cycle. A
 RD or WR goes only to an open bank, an ACT only to a closed one, a REFPB only to a closed bank
