@@ -183,7 +183,9 @@ tests/cases/model_counterexamples.rst.
 #. Two read credits in one cycle (``pipeline-one-bit-read-credit``). A read answered by a copy
    frees its read credit at intake in the same cycle that a RD frees a read-queue entry. A one-bit
    ``req_read_credit`` loses one of them, and the top's count never returns to the queue depth.
-   Rule: ``req_read_credit`` carries a count of 0 to 2 and the top adds it.
+   Rule: no freed credit may be lost. The partition keeps a backlog count of freed read
+   credits and returns one a cycle on the one-bit ``req_read_credit``, so the interface keeps
+   its width.
 #. Release ahead of a copy on ``fwd_`` (``pipeline-release-before-copy``). With the write kept
    in the search until its data returns, a search in that last cycle grants a copy while the
    release of the same line is offered to ``fwd_``. If the release goes first, the top frees the
