@@ -1,0 +1,249 @@
+Verification
+============
+
+The top-level testbench ``dmc_tb`` drives ``ersatz_dmc`` at its ports and checks it against
+doc/interface.rst, which is the contract. It was written from that document, the scheduling,
+hazard and reset sections of doc/spec.rst and the review in doc/design_review.rst, not from the
+RTL. The design stands once, as ``dut``, with no parameter override. The bench reaches nothing
+inside it.
+
+Bench
+-----
+
+=================== ========================== =====================================================
+part                file                       job
+=================== ========================== =====================================================
+reference model     model/ref/dmc_ref_pkg.sv   address map, visits, line contents by byte, response
+                                               order and the hazard outcomes, with the free orders
+bench package       tb/dmc_bench_pkg.sv        register mirror, AXI and APB agents, random bursts,
+                                               DRAM contents and counters
+AXI master          tb/axi_master.sv           one per port: bursts, back-pressure, handshake checks
+APB master          tb/apb_master.sv           transfers, wait states and register values
+DRAM and PHY model  tb/dram_model.sv           one per channel: command decode, bank state, every
+                                               timing rule, write data, read data with PHY latency
+top                 tb/dmc_tb.sv               clocks, resets, the design, the runs and watchdogs
+=================== ========================== =====================================================
+
+clk_mc runs at ``+period_ns`` (1.111 ns) and pclk at 10 ns from an unrelated offset. Both resets
+are active low. Every input is driven on the falling clk_mc or pclk edge, and outputs are sampled
+0.3 ns later (4 ns for APB), once the design has settled. A handshake seen there completes on the
+next rising edge, and its cycle number is that edge's.
+
+``dfi_clk`` is a gated copy of clk_mc, high for half a clk_mc cycle every other cycle. The DRAM
+model notes each rising edge of it and samples the DFI outputs in the same clk_mc cycle, so phase
+0 is that cycle and phase 1 the next. It drives read data about 0.86 ns after the ``dfi_clk``
+edge, inside the 150 to 1,000 ps window. The PHY returns each RD's data in RD order, starting 4
+to 6 clk_dfi cycles after the RD's first ``dfi_rddata_en`` cycle, within the 8 that the contract
+allows. A RD that follows a WR to its line waits for that WR's data, which only a write latency
+far above the read latency can delay past those 8 cycles.
+
+The bench uses no DPI and writes no file. Random numbers come from its own generator, seeded
+from the run's name or ``+seed=N``, so a run repeats exactly.
+
+Checks
+------
+
+The reference model keeps every line that a write touched as a base and a list of write visits
+(line, data, byte enables, port, order, AW, B and DRAM times). A visit is folded into the base
+once every later read must see it. A byte that a read returns must be one of these:
+
+* the latest value among visits whose B handshake came before the AR handshake, or the
+  contents before them when there are none,
+* the value of a visit whose AW handshake came at or before the AR handshake and whose B came
+  at or after it (the free order).
+
+Visits of one port are ordered by AW. Visits of two ports are ordered when one's B comes before
+the other's AW, and otherwise by the order in which the DRAM wrote them, once both are written.
+Lines that nothing wrote hold a fixed function of their address, known to the DRAM model too.
+
+AXI, at each port:
+
+* every byte of every R beat, and zero in the lanes that the beat's size and address do not
+  select,
+* R in AR order per ID, no interleaving of bursts, ``rlast`` on the last beat only, ``rresp`` and
+  ``bresp`` OKAY,
+* B in AW order whatever the IDs, and never before the burst's last W beat,
+* W accepted only in a cycle after its AW (the masters offer W before AW in some runs),
+* no ready or valid high from the first edge after ``rst_mc_n`` falls until the release, none
+  unknown after reset, the first-cycle AW and AR accepted within 8 cycles of the release, and no
+  B or R for a transaction accepted before the reset.
+
+APB: one wait state on every transfer, ``apb_pslverr`` exactly on addresses outside the table,
+zero read there, reset values, field widths (all-ones written and read back), ``apb_pready`` low
+during ``preset_n``, STATUS 0 after ``preset_n`` until a write is copied and 1 once a copy has
+had 8 pclk and 8 clk_mc cycles to land.
+
+DRAM model, in each channel:
+
+* command words: known codes, unused fields zero, RD and WR only to an open bank, ACT only to a
+  closed one, PRE only to an open one, REFPB only to a closed one,
+* T_RCD, T_RP (PRE and PREA), T_RAS, T_RRD, T_FAW, T_WR, T_RTP, T_WTR, T_RTW and T_RFCPB,
+  column commands at least four cycles apart, and at most eight refreshes owed,
+* ``dfi_wrdata_en`` exactly in cycles n + TPHY_WRLAT and n + TPHY_WRLAT + 1 of each WR and
+  never otherwise, ``dfi_rddata_en`` likewise with TRDDATA_EN,
+* each WR's enabled bytes and data equal exactly one write visit of its line, and no visit
+  that must reach the line first is still waiting (so every byte reaches the DRAM with its own
+  WR, and masked bytes are never written),
+* after ``rst_mc_n`` falls: every issued WR sends its data and every issued RD is answered
+  before the partition reset, then ``dfi_clk`` stays low and no command or data enable is
+  driven until the recovery's first command,
+* after the release: the first command is PREA, no earlier than the largest of T_RAS, T_WR,
+  T_RTP and T_RFCPB after the release, then one REFPB to each of banks 0 to 7 before anything
+  else,
+* in the runs that enable it, a PRE or PREA never closes a row while a read of it is queued,
+  unless an entry of the channel is past the age cap or a refresh is forced, and every read
+  reaches the DRAM as an RD of its own.
+
+Every run ends by waiting until each write visit has reached the DRAM and comparing every byte
+that the run wrote with the DRAM model's contents.
+
+Timing rules follow the clk_mc copy of the registers. After an APB write, until 8 pclk and
+8 clk_mc cycles have passed, the smaller of the old and new value is used.
+
+Runs
+----
+
+Each run is named by ``+test=NAME`` and starts with a power-on reset of 140 cycles. Every run
+has a cycle limit and stops when no B or R arrives for 4,000 cycles while transactions are
+outstanding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run
+     - drives
+     - checks and covers
+   * - smoke
+     - one full-line write and read in each channel, a 4-byte write and its line read back
+     - the basic path
+   * - workload
+     - both ports, 512-byte INCR reads and writes offered equally and without back-pressure,
+       16 IDs each way, reads and writes in separate regions
+     - prints ``FIGURE throughput_gbps``: AXI bytes read and written over 4,000 cycles after
+       1,500 of warm-up, divided by the window's time. The specification's goal is 115.0.
+   * - reset_mc
+     - TPHY_WRLAT and TRDDATA_EN at 31, random traffic, then a full-line write, a partial
+       write, and ``rst_mc_n`` 3 cycles after the partial write's WR, in mid-traffic. An AW, W
+       and two ARs in the first cycle after the release, one of them to the reset line. A write
+       to a line whose read waits out the recovery. A second reset in the cycle after a WR
+       reaches DFI, under a stream of mostly writes.
+     - every DRAM rule across the reset and the recovery, the DRAM line after the partition
+       reset equal to the full write with the partial write's bytes, no response for dropped
+       transactions, the first-cycle accesses, the read that the recovery holds returning the
+       old bytes. Review findings 6, 7 and b.
+   * - reset_apb
+     - raised timing values, random traffic, ``preset_n`` for 5 pclk cycles in mid-traffic,
+       a read of T_RCD in the first pclk cycle after the release
+     - reset values and STATUS 0 after the reset, the clk_mc copy keeping the raised values
+       under traffic, the first access served with one wait state
+   * - apb_update
+     - register widths and unmapped addresses while idle, then every timing value raised
+       under random traffic
+     - register behaviour, every DRAM rule across each landing
+   * - copy_latency
+     - T_RCD 63, then in each channel in turn a full-line write and a read of its line in the
+       cycle after the B
+     - first ``rvalid`` at most 10 cycles after the AR handshake, no DRAM read of the line.
+       Review finding 4.
+   * - hazards
+     - store then load of an 8-byte write on an idle channel and under a stream of reads to
+       another bank, three rounds of reads racing the drain of 20 full-line writes while the
+       other channel of the column reuses write-buffer lines, and reads to two rows per bank
+       in every channel
+     - the loads' data, the partial load within 400 cycles, every race against the
+       scoreboard, row-hit protection (enabled for the read stream). Review findings 1, 2 and d.
+   * - column_stream
+     - both ports streaming aligned line reads, port 0 to channel k and port 1 to channel k + 4,
+       for each column, then every channel with R back-pressure
+     - every beat against the scoreboard. Review finding 5.
+   * - bursts
+     - a line filled by eight 8-byte INCR beats and read in the next cycle (T_RCD 63), then
+       random narrow, unaligned, INCR, WRAP and FIXED bursts on 48 lines, partial strobes, 48
+       IDs per port, W before AW, back-pressure on R and B
+     - the copied read (no DRAM read), every byte, the 32-ID limit. Review finding 12.
+   * - refresh
+     - T_REFIPB 120 with random traffic, a stream of reads alone, an age-cap case (AGE_CAP 4,
+       a row miss behind younger hits, at most 16 reads outstanding per port), T_FAW 40 with row misses
+       across all banks of a channel
+     - at least one refresh inside a write drain, at least one forced refresh under reads
+       alone, the miss reaching the DRAM within 4 x 16 + 16 + T_RTP + T_RP + T_RCD + 4 cycles
+       of its AR, at least one ACT held by T_FAW, row-hit protection in the read phases
+   * - write_latency
+     - TPHY_WRLAT 8 and then 31, rows opened in four bank groups of channel 1, 48 full-line
+       writes to them from both ports
+     - at least 16 WRs in a row four cycles apart, each WR's data at its latency and with its
+       own visit. Review findings 3 and a.
+   * - counterexamples
+     - the ten cases of tests/cases/model_counterexamples.rst in turn, with AGE_CAP 255, each on
+       rows of its own so that line A starts from its preset contents
+     - each case's expected lines, reads of A within 4,080 cycles where the case says "before
+       the age cap", and the scoreboard on every beat. The order in ``store_at_read_issue`` is
+       free for its swept write.
+
+Allowances
+----------
+
+A few figures are the bench's own, because the contract does not give them:
+
+* The partition reset is taken to begin 100 cycles after ``rst_mc_n`` falls (the 96 cycles of
+  doc/interface.rst, the first edge and a reset synchronizer), and the quiet checks start
+  there. The bench does not check that no command appears on DFI between the assertion and then,
+  because the latency from issue to the DFI pins is not stated. The WR-data and RD-answer
+  checks cover what such a command would break.
+* Refreshes owed are counted from each release of ``rst_mc_n`` and not during the reset.
+* A read is taken as queued in its channel 16 cycles after its AR handshake, for the row-hit
+  check. The runs that enable it keep at most 16 reads outstanding per port, so no read waits
+  at the top for a credit.
+* A read behind a queued partial write must finish within 400 cycles of its AR under a read
+  stream. The stream lasts 2,500 cycles, so a read that waits for the stream to end fails.
+* A write whose AW handshake comes after a read's AR handshake is taken to be ordered after
+  that read, as the row "write after a read that is still queued" says.
+
+Not checked
+-----------
+
+* Whether the bytes that a read returns from one visit of a racing write are all old or all new.
+  The model checks each byte on its own.
+* Refresh placement is counted, not checked refresh by refresh. The refresh run fails when no
+  refresh falls inside a write drain, or when reads alone bring no forced refresh.
+* Row-hit protection for queued writes inside a drain. The check covers queued reads, in phases
+  with no writes.
+* The copy latency is checked only in copy_latency, with no other traffic.
+* scan, ``test_mode`` and ``scan_out``, which the bench holds at zero.
+* The fetch bound, the copy timing on ``fwd_`` and the other partition ports, which the top's
+  bench cannot see.
+* Lowering a timing value under traffic, which the contract allows to break a rule.
+* The parts of the counterexample cases that lie inside the partition: the order of copies and
+  releases on ``fwd_``, the covers of the swept coincidences at the intake and command issue,
+  and the top's read credit count. The bench cannot see them, so a sweep passes on the AXI
+  outcome alone.
+
+Running
+-------
+
+``make bench`` runs every test in the simulator, and ``make bench-NAME`` runs one, with logs in
+build/bench/. These runs are four-state. ``BENCH_RANDOM_START=N`` runs them in two states, with
+the design started from random values drawn with seed N. ``make bench-verilator`` builds the
+bench as the sign-off command does and runs every test, printing each run's CPU seconds and
+figures. A run passes when its last line is ``BENCH PASS``. The sign-off command allows all
+runs together 40 s of CPU time, so a new run must stay short. tools/sim.mk holds the command
+lines.
+
+``BENCH_ARGS`` adds plusargs to every run. Those other than ``+test``, for diagnosis:
+
+========== ==============================================================================
+plusarg    effect
+========== ==============================================================================
++seed=N    another random sequence
++errors=N  stop after N errors (20 by default)
++cases=M   counterexamples only: run the cases whose bits are set in the hex mask M, with
+           bit 0 for ``copy_races_release`` and bit 9 for ``copy_with_read_issue``
+========== ==============================================================================
+
+The sign-off configuration's bench takes ``dmc_tb`` with the files of ``BENCH_SOURCES`` in
+mk/bench.mk, after the RTL, and these plusargs::
+
+  "+test=smoke", "+test=workload", "+test=reset_mc", "+test=reset_apb", "+test=apb_update",
+  "+test=copy_latency", "+test=hazards", "+test=column_stream", "+test=bursts",
+  "+test=refresh", "+test=write_latency", "+test=counterexamples"

@@ -1,0 +1,1371 @@
+`timescale 1ns/1ps
+`define DMC_AXI(p) \
+    .axi``p``_awid    (axi_awid[p]), \
+    .axi``p``_awaddr  (axi_awaddr[p]), \
+    .axi``p``_awlen   (axi_awlen[p]), \
+    .axi``p``_awsize  (axi_awsize[p]), \
+    .axi``p``_awburst (axi_awburst[p]), \
+    .axi``p``_awvalid (axi_awvalid[p]), \
+    .axi``p``_awready (axi_awready[p]), \
+    .axi``p``_wdata   (axi_wdata[p]), \
+    .axi``p``_wstrb   (axi_wstrb[p]), \
+    .axi``p``_wlast   (axi_wlast[p]), \
+    .axi``p``_wvalid  (axi_wvalid[p]), \
+    .axi``p``_wready  (axi_wready[p]), \
+    .axi``p``_bid     (axi_bid[p]), \
+    .axi``p``_bresp   (axi_bresp[p]), \
+    .axi``p``_bvalid  (axi_bvalid[p]), \
+    .axi``p``_bready  (axi_bready[p]), \
+    .axi``p``_arid    (axi_arid[p]), \
+    .axi``p``_araddr  (axi_araddr[p]), \
+    .axi``p``_arlen   (axi_arlen[p]), \
+    .axi``p``_arsize  (axi_arsize[p]), \
+    .axi``p``_arburst (axi_arburst[p]), \
+    .axi``p``_arvalid (axi_arvalid[p]), \
+    .axi``p``_arready (axi_arready[p]), \
+    .axi``p``_rid     (axi_rid[p]), \
+    .axi``p``_rdata   (axi_rdata[p]), \
+    .axi``p``_rresp   (axi_rresp[p]), \
+    .axi``p``_rlast   (axi_rlast[p]), \
+    .axi``p``_rvalid  (axi_rvalid[p]), \
+    .axi``p``_rready  (axi_rready[p])
+`define DMC_DFI(c) \
+    .dfi``c``_clk           (dfi_clk[c]), \
+    .dfi``c``_cs_p0         (dfi_cs_p0[c]), \
+    .dfi``c``_address_p0    (dfi_address_p0[c]), \
+    .dfi``c``_cs_p1         (dfi_cs_p1[c]), \
+    .dfi``c``_address_p1    (dfi_address_p1[c]), \
+    .dfi``c``_wrdata_en     (dfi_wrdata_en[c]), \
+    .dfi``c``_wrdata        (dfi_wrdata[c]), \
+    .dfi``c``_wrdata_mask   (dfi_wrdata_mask[c]), \
+    .dfi``c``_rddata_en     (dfi_rddata_en[c]), \
+    .dfi``c``_rddata        (dfi_rddata[c]), \
+    .dfi``c``_rddata_valid  (dfi_rddata_valid[c])
+
+module dmc_tb;
+  import dmc_ref_pkg::*;
+  import dmc_bench_pkg::*;
+
+  // CLOCKS AND RESETS
+
+  logic clk_mc = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_mc_n = 1'b0;
+  logic preset_n = 1'b0;
+
+  initial begin
+    real half_period;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    half_period = period_ns / 2.0;
+    forever begin
+      #(half_period);
+      clk_mc = ~clk_mc;
+    end
+  end
+
+  // pclk is asynchronous to clk_mc, so it starts at an unrelated offset
+  initial begin
+    #3.37;
+    forever begin
+      pclk = ~pclk;
+      #5;
+    end
+  end
+
+  always @(posedge clk_mc) cycle++;
+
+  // DESIGN
+
+  logic [7:0]   axi_awid [2];
+  logic [39:0]  axi_awaddr [2];
+  logic [7:0]   axi_awlen [2];
+  logic [2:0]   axi_awsize [2];
+  logic [1:0]   axi_awburst [2];
+  logic         axi_awvalid [2];
+  logic         axi_awready [2];
+  logic [255:0] axi_wdata [2];
+  logic [31:0]  axi_wstrb [2];
+  logic         axi_wlast [2];
+  logic         axi_wvalid [2];
+  logic         axi_wready [2];
+  logic [7:0]   axi_bid [2];
+  logic [1:0]   axi_bresp [2];
+  logic         axi_bvalid [2];
+  logic         axi_bready [2];
+  logic [7:0]   axi_arid [2];
+  logic [39:0]  axi_araddr [2];
+  logic [7:0]   axi_arlen [2];
+  logic [2:0]   axi_arsize [2];
+  logic [1:0]   axi_arburst [2];
+  logic         axi_arvalid [2];
+  logic         axi_arready [2];
+  logic [7:0]   axi_rid [2];
+  logic [255:0] axi_rdata [2];
+  logic [1:0]   axi_rresp [2];
+  logic         axi_rlast [2];
+  logic         axi_rvalid [2];
+  logic         axi_rready [2];
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         dfi_clk [8];
+  logic         dfi_cs_p0 [8];
+  logic [24:0]  dfi_address_p0 [8];
+  logic         dfi_cs_p1 [8];
+  logic [24:0]  dfi_address_p1 [8];
+  logic         dfi_wrdata_en [8];
+  logic [255:0] dfi_wrdata [8];
+  logic [31:0]  dfi_wrdata_mask [8];
+  logic         dfi_rddata_en [8];
+  logic [255:0] dfi_rddata [8];
+  logic         dfi_rddata_valid [8];
+
+  logic [72:0]  scan_out;
+
+  ersatz_dmc dut (
+    .clk_mc      (clk_mc),
+    .rst_mc_n    (rst_mc_n),
+    .pclk        (pclk),
+    .preset_n    (preset_n),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (73'b0),
+    .scan_out    (scan_out),
+    `DMC_AXI(0),
+    `DMC_AXI(1),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    `DMC_DFI(0),
+    `DMC_DFI(1),
+    `DMC_DFI(2),
+    `DMC_DFI(3),
+    `DMC_DFI(4),
+    `DMC_DFI(5),
+    `DMC_DFI(6),
+    `DMC_DFI(7)
+  );
+
+  // BENCH PARTS
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    axi_master #(.PORT(port)) u_master (
+      .clk_mc  (clk_mc),
+      .awid    (axi_awid[port]),
+      .awaddr  (axi_awaddr[port]),
+      .awlen   (axi_awlen[port]),
+      .awsize  (axi_awsize[port]),
+      .awburst (axi_awburst[port]),
+      .awvalid (axi_awvalid[port]),
+      .awready (axi_awready[port]),
+      .wdata   (axi_wdata[port]),
+      .wstrb   (axi_wstrb[port]),
+      .wlast   (axi_wlast[port]),
+      .wvalid  (axi_wvalid[port]),
+      .wready  (axi_wready[port]),
+      .bid     (axi_bid[port]),
+      .bresp   (axi_bresp[port]),
+      .bvalid  (axi_bvalid[port]),
+      .bready  (axi_bready[port]),
+      .arid    (axi_arid[port]),
+      .araddr  (axi_araddr[port]),
+      .arlen   (axi_arlen[port]),
+      .arsize  (axi_arsize[port]),
+      .arburst (axi_arburst[port]),
+      .arvalid (axi_arvalid[port]),
+      .arready (axi_arready[port]),
+      .rid     (axi_rid[port]),
+      .rdata   (axi_rdata[port]),
+      .rresp   (axi_rresp[port]),
+      .rlast   (axi_rlast[port]),
+      .rvalid  (axi_rvalid[port]),
+      .rready  (axi_rready[port])
+    );
+  end
+
+  apb_master u_apb (
+    .pclk     (pclk),
+    .preset_n (preset_n),
+    .psel     (apb_psel),
+    .penable  (apb_penable),
+    .pwrite   (apb_pwrite),
+    .paddr    (apb_paddr),
+    .pwdata   (apb_pwdata),
+    .prdata   (apb_prdata),
+    .pready   (apb_pready),
+    .pslverr  (apb_pslverr)
+  );
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_channel
+    dram_model #(.CHANNEL(channel)) u_dram (
+      .clk_mc           (clk_mc),
+      .dfi_clk          (dfi_clk[channel]),
+      .dfi_cs_p0        (dfi_cs_p0[channel]),
+      .dfi_address_p0   (dfi_address_p0[channel]),
+      .dfi_cs_p1        (dfi_cs_p1[channel]),
+      .dfi_address_p1   (dfi_address_p1[channel]),
+      .dfi_wrdata_en    (dfi_wrdata_en[channel]),
+      .dfi_wrdata       (dfi_wrdata[channel]),
+      .dfi_wrdata_mask  (dfi_wrdata_mask[channel]),
+      .dfi_rddata_en    (dfi_rddata_en[channel]),
+      .dfi_rddata       (dfi_rddata[channel]),
+      .dfi_rddata_valid (dfi_rddata_valid[channel])
+    );
+  end
+
+  // RUN CONTROL
+
+  string  test_name = "smoke";
+  longint cycle_limit = 30000;
+  bit     stop_traffic;
+  bit     finished;
+
+  initial begin
+    int unsigned seed;
+    bench_setup();
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    foreach (test_name[index]) seed = seed * 31 + test_name[index];
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors=%d", error_limit));
+    seed_random(seed);
+    $display("test %s, seed %0d, clk_mc period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "smoke":         test_smoke();
+      "workload":      test_workload();
+      "reset_mc":      test_reset_mc();
+      "reset_apb":     test_reset_apb();
+      "apb_update":    test_apb_update();
+      "copy_latency":  test_copy_latency();
+      "hazards":       test_hazards();
+      "column_stream": test_column_stream();
+      "bursts":        test_bursts();
+      "refresh":       test_refresh();
+      "write_latency": test_write_latency();
+      "counterexamples": test_counterexamples();
+      default:         report_error({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  // Fold settled writes into the line history now and then, after this cycle's handshakes are in
+  always @(negedge clk_mc) begin
+    #0.5;
+    if (model != null && cycle % 64 == 0) model.fold(cycle + 1);
+  end
+
+  // WATCHDOGS
+
+  always @(posedge clk_mc) begin
+    if (!finished && model != null) begin
+      if (cycle >= cycle_limit) begin
+        report_error($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+        finish_run();
+      end
+      if (error_count >= error_limit) finish_run();
+      if (!mc_in_reset && (!agents[0].idle() || !agents[1].idle()) && cycle - last_progress_cycle > 4000) begin
+        report_error("watchdog: no B or R for 4000 cycles with transactions outstanding");
+        finish_run();
+      end
+    end
+  end
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1;
+    for (int channel = 0; channel < 8; channel++) begin
+      $display("DRAM channel %0d: %0d row hits, %0d row misses, %0d REFPB (%0d forced, %0d in drains), %0d recoveries",
+               channel, stats[channel].row_hits, stats[channel].row_misses, stats[channel].refreshes,
+               stats[channel].forced_refreshes, stats[channel].refreshes_in_drain, stats[channel].recoveries);
+    end
+    $display("%0d DRAM writes, %0d bytes read and %0d written on AXI, %0d cycles", model.dram_writes, model.bytes_read,
+             model.bytes_written, cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // COMMON STEPS
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_mc);
+  endtask
+
+  task automatic wait_write(axi_burst burst, int limit = 6000);
+    longint start = cycle;
+    while (burst.b_cycle < 0) begin
+      @(posedge clk_mc);
+      if (cycle - start > limit) begin
+        report_error($sformatf("no B within %0d cycles for %s", limit, burst.text()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_read(axi_burst burst, int limit = 6000);
+    longint start = cycle;
+    while (burst.done_cycle < 0) begin
+      @(posedge clk_mc);
+      if (cycle - start > limit) begin
+        report_error($sformatf("read not answered within %0d cycles: %s", limit, burst.text()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 8000);
+    longint start = cycle;
+    while (!agents[0].idle() || !agents[1].idle()) begin
+      @(posedge clk_mc);
+      if (cycle - start > limit) begin
+        report_error($sformatf("transactions still outstanding after %0d cycles (port 0: %0d writes %0d reads, port 1: %0d writes %0d reads)",
+                               limit, agents[0].writes_pending, agents[0].reads_pending, agents[1].writes_pending,
+                               agents[1].reads_pending));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_written(int limit = 6000);
+    longint start = cycle;
+    while (model.unwritten_visits() != 0) begin
+      wait_cycles(16);
+      if (cycle - start > limit) begin
+        report_error($sformatf("%0d write visits have not reached the DRAM after %0d idle cycles", model.unwritten_visits(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_line_written(line_t line, longint after, int limit = 4000);
+    longint start = cycle;
+    while (!dram_last_wr.exists(line) || dram_last_wr[line] <= after) begin
+      @(posedge clk_mc);
+      if (cycle - start > limit) begin
+        report_error($sformatf("no WR to %s within %0d cycles", line_text(line), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Every visit reaches the DRAM, and the DRAM then holds what the reference expects
+  task automatic drain_and_check();
+    line_data_t stored;
+    string      expected;
+    int         wrong;
+    wait_idle();
+    wait_written();
+    wait_cycles(64);
+    model.fold(cycle + 1);
+    foreach (model.lines[line]) begin
+      stored = dram_line(line);
+      for (int offset = 0; offset < 64; offset++) begin
+        if (!model.final_byte_allowed(line, offset, stored[offset * 8 +: 8], expected)) begin
+          report_error($sformatf("DRAM byte %0d of %s holds %h, expected one of:%s", offset, line_text(line),
+                                 stored[offset * 8 +: 8], expected));
+          wrong++;
+          if (wrong > 4) return;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_traffic(int port, traffic_profile profile, int cycles);
+    longint stop = cycle + cycles;
+    while (cycle < stop && !stop_traffic) begin
+      offer_traffic(port, profile);
+      @(posedge clk_mc);
+    end
+  endtask
+
+  task automatic set_agents(int gap, int bready, int rready, bit w_early);
+    for (int port = 0; port < 2; port++) begin
+      agents[port].valid_gap_percent = gap;
+      agents[port].bready_percent = bready;
+      agents[port].rready_percent = rready;
+      agents[port].w_early = w_early;
+    end
+  endtask
+
+  // APB
+
+  task automatic apb_transfer(bit write, bit [11:0] address, bit [31:0] data);
+    apb_request request = new;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    apb.queue.push_back(request);
+    while (!request.done) @(posedge pclk);
+  endtask
+
+  task automatic set_register(int field, int unsigned value);
+    apb_transfer(1, field * 4, value);
+  endtask
+
+  task automatic read_register(bit [11:0] address);
+    apb_transfer(0, address, 0);
+  endtask
+
+  // The copy has landed by its deadline, and STATUS must say so
+  task automatic wait_landed();
+    while (cycle < config_mirror.last_deadline) @(posedge clk_mc);
+    read_register(STATUS * 4);
+  endtask
+
+  // RESETS
+
+  task automatic power_on_reset();
+    rst_mc_n = 1'b0;
+    preset_n = 1'b0;
+    wait_cycles(RESET_CYCLES);
+    @(negedge pclk);
+    preset_n = 1'b1;
+    apb_in_reset = 0;
+    @(negedge clk_mc);
+    rst_mc_n = 1'b1;
+    mc_in_reset = 0;
+    mc_release_cycle = cycle;
+    config_mirror.on_mc_release();
+    power_on = 0;
+    last_progress_cycle = cycle;
+  endtask
+
+  // Valid outputs drop with the reset, and every transaction in flight is forgotten
+  task automatic assert_mc_reset();
+    @(posedge clk_mc);
+    for (int port = 0; port < 2; port++) begin
+      agents[port].hold = 1;
+      agents[port].flush();
+    end
+    @(negedge clk_mc);
+    rst_mc_n = 1'b0;
+    mc_in_reset = 1;
+    mc_fall_cycle = cycle;
+    $display("rst_mc_n falls in cycle %0d (%0.3f ns)", cycle, $realtime);
+    model.drop_all();
+    pending_read_ar.delete();
+  endtask
+
+  // Requests queued before the call are driven in the first cycle after the release
+  task automatic release_mc_reset();
+    foreach (model.lines[line]) model.take_dram_contents(line, dram_line(line));
+    @(posedge clk_mc);
+    for (int port = 0; port < 2; port++) agents[port].hold = 0;
+    @(negedge clk_mc);
+    rst_mc_n = 1'b1;
+    mc_in_reset = 0;
+    mc_release_cycle = cycle;
+    $display("rst_mc_n rises in cycle %0d (%0.3f ns)", cycle, $realtime);
+    config_mirror.on_mc_release();
+    last_progress_cycle = cycle;
+  endtask
+
+  // The first APB access is driven in the first pclk cycle after the release
+  task automatic pulse_preset(int pclk_cycles, bit [11:0] first_address);
+    apb_request request = new;
+    @(posedge pclk);
+    apb.hold = 1;
+    @(negedge pclk);
+    preset_n = 1'b0;
+    apb_in_reset = 1;
+    config_mirror.on_preset();
+    repeat (pclk_cycles) @(posedge pclk);
+    request.address = first_address;
+    apb.queue.push_back(request);
+    apb.hold = 0;
+    @(negedge pclk);
+    preset_n = 1'b1;
+    apb_in_reset = 0;
+    while (!request.done) @(posedge pclk);
+  endtask
+
+  // RUNS
+
+  task automatic test_smoke();
+    axi_burst writes[8];
+    axi_burst reads[8];
+    axi_burst burst;
+    line_t    line;
+    cycle_limit = 6000;
+    power_on_reset();
+    for (int index = 0; index < 8; index++) begin
+      writes[index] = write_line(index % 2, index, line_at(index, index * 2, 16 + index, index));
+    end
+    foreach (writes[index]) wait_write(writes[index]);
+    for (int index = 0; index < 8; index++) begin
+      reads[index] = read_line((index + 1) % 2, 8 + index, line_at(index, index * 2, 16 + index, index));
+    end
+    foreach (reads[index]) wait_read(reads[index]);
+
+    line = line_at(3, 5, 40, 7);
+    burst = new_burst(0, 1, 3, address_of_line(line) + 12, 0, 2, BURST_INCR);
+    fill_write(burst, 0);
+    send(burst);
+    wait_write(burst);
+    burst = read_line(1, 3, line);
+    wait_read(burst);
+    drain_and_check();
+  endtask
+
+  task automatic workload_port(int port);
+    bit [39:0] write_address;
+    bit [39:0] read_address;
+    axi_burst  burst;
+    int        serial;
+    write_address = 40'h0_4000_0000 + port * 40'h0_0100_0000;
+    read_address  = 40'h0_8000_0000 + port * 40'h0_0100_0000;
+    while (!stop_traffic) begin
+      if (agents[port].aw_queue.size() < 4) begin
+        burst = new_burst(port, 1, serial % 16, write_address, 15, 5, BURST_INCR);
+        fill_write(burst, 0);
+        send(burst);
+        write_address += 512;
+      end
+      if (agents[port].ar_queue.size() < 4) begin
+        send(new_burst(port, 0, 16 + serial % 16, read_address, 15, 5, BURST_INCR));
+        read_address += 512;
+      end
+      serial++;
+      @(posedge clk_mc);
+    end
+  endtask
+
+  // Sustained 512-byte bursts, reads and writes offered equally on both ports
+  task automatic test_workload();
+    longint start_bytes;
+    longint bytes;
+    real    start_time;
+    real    elapsed;
+    cycle_limit = 14000;
+    power_on_reset();
+    fork
+      workload_port(0);
+      workload_port(1);
+    join_none
+    wait_cycles(1500);
+    start_bytes = model.bytes_read + model.bytes_written;
+    start_time = $realtime;
+    foreach (agents[port]) agents[port].stalls = '{0, 0, 0};
+    wait_cycles(4000);
+    bytes = model.bytes_read + model.bytes_written - start_bytes;
+    elapsed = $realtime - start_time;
+    $display("workload: %0d AXI bytes in %0.1f ns over 4000 cycles", bytes, elapsed);
+    foreach (agents[port]) begin
+      $display("workload: port %0d waited on awready %0d, wready %0d and arready %0d of the 4000 cycles", port,
+               agents[port].stalls[0], agents[port].stalls[1], agents[port].stalls[2]);
+    end
+    $display("FIGURE throughput_gbps %0.2f", bytes / elapsed);
+    stop_traffic = 1;
+    drain_and_check();
+  endtask
+
+  task automatic test_reset_mc();
+    traffic_profile profile = new;
+    line_t          target;
+    line_t          waiting_line;
+    axi_burst       full;
+    axi_burst       partial;
+    axi_burst       first_write;
+    axi_burst       first_read;
+    axi_burst       queued_read;
+    axi_burst       late_write;
+    longint         full_wr;
+    line_data_t     expected;
+    cycle_limit = 16000;
+    profile.base = 40'h0_3000_0000;
+    profile.lines = 512;
+    profile.id_count = 12;
+    set_agents(10, 80, 80, 1);
+    power_on_reset();
+
+    // The largest latencies, so that the drain before the partition reset is at its longest
+    set_register(TPHY_WRLAT, 31);
+    set_register(TRDDATA_EN, 31);
+    wait_landed();
+    fork
+      run_traffic(0, profile, 100000);
+      run_traffic(1, profile, 100000);
+    join_none
+    wait_cycles(1200);
+
+    // A partial write whose WR issues just before the reset
+    target = line_at(2, 9, 18'h777, 5);
+    full = write_line(0, 40, target);
+    wait_write(full);
+    wait_line_written(target, 0);
+    full_wr = dram_last_wr[target];
+    partial = new_burst(1, 1, 41, address_of_line(target) + 8, 0, 3, BURST_INCR);
+    fill_write(partial, 0);
+    send(partial);
+    wait_write(partial);
+    wait_line_written(target, full_wr);
+    expected = (full.visits[0].data & ~expand_mask(partial.visits[0].mask)) |
+               (partial.visits[0].data & expand_mask(partial.visits[0].mask));
+    wait_cycles(3);
+    stop_traffic = 1;
+    wait_cycles(1);
+    assert_mc_reset();
+    wait_cycles(QUIET_AFTER_FALL + 8);
+    if (dram_line(target) != expected) begin
+      report_error($sformatf("after the reset the DRAM holds %h for %s, expected %h", dram_line(target), line_text(target), expected));
+    end
+    wait_cycles(RESET_CYCLES - QUIET_AFTER_FALL - 8);
+
+    // First cycle after the release: a write and two reads, one of which then waits out the recovery
+    waiting_line = line_at(5, 2, 18'h456, 3);
+    first_write = write_line(0, 42, line_at(6, 3, 18'h123, 9));
+    queued_read = read_line(0, 44, waiting_line);
+    first_read = read_line(1, 43, target);
+    release_mc_reset();
+    wait_cycles(12);
+    check_first_cycle(first_write);
+    check_first_cycle(queued_read);
+    check_first_cycle(first_read);
+
+    // A write after a read that the recovery still holds: the read must return the old bytes
+    wait_cycles(50);
+    agents[1].hazard_hold = 0;
+    late_write = write_line(1, 45, waiting_line);
+    wait_write(late_write);
+    agents[1].hazard_hold = 1;
+    wait_read(queued_read);
+    wait_read(first_read);
+    wait_write(first_write);
+
+    // A second reset in the cycle after a WR reaches DFI, with its data still 62 cycles away
+    profile.write_percent = 80;
+    stop_traffic = 0;
+    fork
+      run_traffic(0, profile, 100000);
+      run_traffic(1, profile, 100000);
+    join_none
+    wait_cycles(600);
+    while (last_wr_command < cycle - 1) @(posedge clk_mc);
+    stop_traffic = 1;
+    assert_mc_reset();
+    wait_cycles(RESET_CYCLES);
+    release_mc_reset();
+
+    profile.write_percent = 50;
+    stop_traffic = 0;
+    fork
+      run_traffic(0, profile, 1000);
+      run_traffic(1, profile, 1000);
+    join
+    drain_and_check();
+  endtask
+
+  task automatic check_first_cycle(axi_burst burst);
+    if (burst.handshake_cycle < 0 || burst.handshake_cycle > mc_release_cycle + 9) begin
+      report_error($sformatf("%s offered in the first cycle after the release was not accepted within 8 cycles (handshake cycle %0d, release %0d)",
+                             burst.text(), burst.handshake_cycle, mc_release_cycle));
+    end
+  endtask
+
+  task automatic test_reset_apb();
+    traffic_profile profile = new;
+    cycle_limit = 12000;
+    profile.base = 40'h0_3400_0000;
+    profile.lines = 512;
+    set_agents(10, 90, 90, 0);
+    power_on_reset();
+    set_register(T_RCD, 24);
+    set_register(T_RP, 20);
+    set_register(T_RAS, 44);
+    set_register(T_WR, 36);
+    wait_landed();
+    fork
+      run_traffic(0, profile, 100000);
+      run_traffic(1, profile, 100000);
+    join_none
+    wait_cycles(800);
+
+    // The clk_mc copy keeps the raised values while the APB side reads the defaults
+    pulse_preset(5, T_RCD * 4);
+    read_register(STATUS * 4);
+    for (int field = 0; field < STATUS; field++) read_register(field * 4);
+    wait_cycles(800);
+
+    set_register(T_RCD, 24);
+    set_register(T_RP, 20);
+    set_register(T_RAS, 44);
+    set_register(T_WR, 36);
+    wait_landed();
+    wait_cycles(300);
+    stop_traffic = 1;
+    drain_and_check();
+  endtask
+
+  task automatic test_apb_update();
+    traffic_profile profile = new;
+    int unsigned    raised [STATUS];
+    cycle_limit = 14000;
+    profile.base = 40'h0_3800_0000;
+    profile.lines = 1024;
+    profile.write_percent = 50;
+    set_agents(5, 90, 90, 1);
+    power_on_reset();
+
+    // Register file while idle: widths, unmapped addresses
+    for (int field = 0; field < STATUS; field++) read_register(field * 4);
+    for (int field = 0; field < STATUS; field++) begin
+      set_register(field, 32'hFFFF_FFFF);
+      read_register(field * 4);
+    end
+    read_register(12'h044);
+    read_register(12'h002);
+    read_register(12'h100);
+    read_register(12'hFFC);
+    apb_transfer(1, 12'h048, 32'h5A);
+    for (int field = 0; field < STATUS; field++) set_register(field, REGISTER_RESET[field]);
+    for (int field = 0; field < STATUS; field++) read_register(field * 4);
+    wait_landed();
+
+    // Raised values under traffic
+    raised = '{22, 21, 45, 7, 30, 36, 10, 14, 13, 140, 500, 10, 8, 20, 12, 20};
+    fork
+      run_traffic(0, profile, 100000);
+      run_traffic(1, profile, 100000);
+    join_none
+    wait_cycles(600);
+    for (int field = 0; field < STATUS; field++) begin
+      if (field == TPHY_WRLAT || field == TRDDATA_EN) continue;
+      set_register(field, raised[field]);
+      read_register(field * 4);
+    end
+    wait_landed();
+    wait_cycles(1200);
+    stop_traffic = 1;
+    drain_and_check();
+  endtask
+
+  // A read of a queued full-line write shows its first beat within 10 cycles, in every channel
+  task automatic test_copy_latency();
+    axi_burst write;
+    axi_burst read;
+    line_t    line;
+    longint   latency;
+    cycle_limit = 8000;
+    power_on_reset();
+    set_register(T_RCD, 63);
+    wait_landed();
+    for (int channel = 0; channel < 8; channel++) begin
+      line = line_at(channel, (channel * 5 + 3) % 16, 18'h2000 + channel, (channel * 3) % 32);
+      write = write_line(channel % 2, channel, line);
+      wait_write(write);
+      read = read_line(channel % 2, 16 + channel, line);
+      wait_read(read);
+      latency = read.first_r_cycle - 1 - read.handshake_cycle;
+      $display("channel %0d: first R beat valid %0d cycles after the AR handshake", channel, latency);
+      if (latency > 10) begin
+        report_error($sformatf("channel %0d: a read of a queued full-line write raised rvalid %0d cycles after its AR (at most 10)",
+                               channel, latency));
+      end
+      if (dram_rd_count.exists(line)) begin
+        report_error($sformatf("channel %0d: a read of a queued full-line write was read from the DRAM", channel));
+      end
+      wait_line_written(line, 0);
+      wait_cycles(40);
+    end
+    drain_and_check();
+  endtask
+
+  task automatic read_stream(int port, int channel, int bank, int row, int cycles, int id_base);
+    longint stop = cycle + cycles;
+    int     serial;
+    while (cycle < stop) begin
+      if (agents[port].ar_queue.size() < 4) begin
+        void'(read_line(port, id_base + serial % 8, line_at(channel, bank, row, random_below(32))));
+        serial++;
+      end
+      @(posedge clk_mc);
+    end
+  endtask
+
+  task automatic test_hazards();
+    line_t    line;
+    axi_burst write;
+    axi_burst read;
+    axi_burst writes[20];
+    line_t    lines[20];
+    cycle_limit = 20000;
+    power_on_reset();
+
+    // Store then load of a partial line, idle channel
+    line = line_at(2, 4, 18'h300, 6);
+    write = new_burst(0, 1, 1, address_of_line(line) + 24, 0, 3, BURST_INCR);
+    fill_write(write, 0);
+    send(write);
+    wait_write(write);
+    read = read_line(0, 2, line);
+    wait_read(read);
+    $display("partial store then load, idle channel: %0d cycles from AR to the last beat", read.done_cycle - read.handshake_cycle);
+
+    // The same under a stream of reads to another bank of the channel
+    fork
+      read_stream(0, 5, 1, 18'h40, 2500, 0);
+    join_none
+    wait_cycles(300);
+    line = line_at(5, 6, 18'h41, 9);
+    write = new_burst(1, 1, 3, address_of_line(line) + 40, 0, 2, BURST_INCR);
+    fill_write(write, 0);
+    send(write);
+    wait_write(write);
+    read = read_line(1, 4, line);
+    wait_read(read);
+    $display("partial store then load under a read stream: %0d cycles from AR to the last beat, WR %0d cycles after the AR",
+             read.done_cycle - read.handshake_cycle, dram_last_wr.exists(line) ? dram_last_wr[line] - read.handshake_cycle : -1);
+    if (read.done_cycle - read.handshake_cycle > 400) begin
+      report_error($sformatf("a read behind a queued partial write took %0d cycles under a read stream (bench allowance 400)",
+                             read.done_cycle - read.handshake_cycle));
+    end
+    wait_idle();
+
+    // Reads racing the drain of full-line writes, while the other channel of the column reuses buffer lines
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 20; index++) begin
+        lines[index] = line_at(3, (index * 5) % 16, 18'h500 + round, index);
+        writes[index] = write_line(0, index % 8, lines[index]);
+      end
+      for (int index = 0; index < 40; index++) begin
+        void'(write_line(1, 8 + index % 8, line_at(7, index % 16, 18'h600 + round, index % 32)));
+      end
+      for (int index = 0; index < 20; index++) begin
+        wait_write(writes[index]);
+        void'(read_line(1, 16 + index % 8, lines[index]));
+        void'(read_line(0, 24 + index % 8, lines[index]));
+      end
+    end
+    wait_idle();
+
+    // Row hits queued behind younger misses
+    row_hit_stream(2500);
+    drain_and_check();
+  endtask
+
+  task automatic test_column_stream();
+    longint stop;
+    int     serial;
+    cycle_limit = 12000;
+    power_on_reset();
+    for (int column = 0; column < 5; column++) begin
+      if (column == 4) set_agents(0, 100, 80, 0);
+      stop = cycle + 800;
+      while (cycle < stop) begin
+        for (int port = 0; port < 2; port++) begin
+          if (agents[port].ar_queue.size() < 4) begin
+            int channel = column < 4 ? column + 4 * port : random_below(8);
+            void'(read_line(port, serial % 16, line_at(channel, (serial / 32) % 16, 18'h900 + column, serial % 32)));
+          end
+        end
+        serial++;
+        @(posedge clk_mc);
+      end
+      wait_idle();
+    end
+    drain_and_check();
+  endtask
+
+  task automatic test_bursts();
+    traffic_profile profile = new;
+    axi_burst       write;
+    axi_burst       read;
+    line_t          line;
+    cycle_limit = 14000;
+    power_on_reset();
+
+    // Eight 8-byte beats fill a line, which a following read must copy
+    set_register(T_RCD, 63);
+    wait_landed();
+    line = line_at(4, 11, 18'h99, 17);
+    write = new_burst(0, 1, 5, address_of_line(line), 7, 3, BURST_INCR);
+    fill_write(write, 0);
+    send(write);
+    wait_write(write);
+    read = read_line(0, 6, line);
+    wait_read(read);
+    if (dram_rd_count.exists(line)) begin
+      report_error("a read of a line written whole by a narrow INCR burst was read from the DRAM, not copied");
+    end
+    wait_line_written(line, 0);
+    wait_written();
+    set_register(T_RCD, 17);
+    wait_landed();
+
+    // Random narrow, unaligned, WRAP and FIXED bursts with back-pressure and more IDs than a port tracks
+    profile.base = 40'h0_1000_0000;
+    profile.lines = 48;
+    profile.narrow = 1;
+    profile.max_beats = 16;
+    profile.id_count = 48;
+    set_agents(20, 60, 70, 1);
+    fork
+      run_traffic(0, profile, 3500);
+      run_traffic(1, profile, 3500);
+    join
+    drain_and_check();
+  endtask
+
+  task automatic test_refresh();
+    traffic_profile profile = new;
+    axi_burst       miss;
+    line_t          line;
+    int             forced_before;
+    int             refreshes_before;
+    int             drain_refreshes;
+    longint         allowance;
+    longint         waited;
+    cycle_limit = 16000;
+    power_on_reset();
+
+    // Refresh placed inside write drains
+    set_register(T_REFIPB, 120);
+    wait_landed();
+    profile.base = 40'h0_5000_0000;
+    profile.lines = 2048;
+    profile.write_percent = 60;
+    fork
+      run_traffic(0, profile, 2500);
+      run_traffic(1, profile, 2500);
+    join
+    wait_idle();
+    foreach (stats[channel]) drain_refreshes += stats[channel].refreshes_in_drain;
+    if (drain_refreshes == 0) report_error("no per-bank refresh was placed inside a write drain");
+
+    // Reads alone: refreshes are postponed until they are forced
+    pending_read_ar.delete();
+    row_check = 1;
+    agents[0].read_limit = 16;
+    agents[1].read_limit = 16;
+    forced_before = stats[2].forced_refreshes;
+    refreshes_before = stats[2].refreshes;
+    fork
+      read_stream(0, 2, 3, 18'h70, 1500, 0);
+      read_stream(1, 2, 3, 18'h70, 1500, 8);
+    join
+    wait_idle();
+    check_reads_served();
+    if (stats[2].forced_refreshes == forced_before) begin
+      report_error($sformatf("channel 2 issued %0d REFPB under reads alone, none of them forced (refreshes belong in write drains)",
+                             stats[2].refreshes - refreshes_before));
+    end
+
+    // Age cap: a row miss behind a stream of younger hits
+    set_register(AGE_CAP, 4);
+    set_register(T_REFIPB, 4095);
+    wait_landed();
+    fork
+      read_stream(0, 4, 5, 18'h80, 1500, 0);
+    join_none
+    wait_cycles(300);
+    line = line_at(4, 5, 18'h81, 3);
+    miss = read_line(1, 60, line);
+    wait_read(miss);
+    allowance = 4 * 16 + 16 + config_mirror.in_force(T_RTP, cycle) + config_mirror.in_force(T_RP, cycle) +
+                config_mirror.in_force(T_RCD, cycle) + 4;
+    waited = dram_last_rd[line] - miss.handshake_cycle;
+    $display("age cap: the row miss reached the DRAM %0d cycles after its AR (cap %0d, allowance %0d)", waited, 4 * 16, allowance);
+    if (waited > allowance) report_error($sformatf("a row miss past the age cap waited %0d cycles (at most %0d)", waited, allowance));
+    wait_idle();
+    agents[0].read_limit = 16;
+
+    // tFAW: row misses across all banks of one channel
+    set_register(T_FAW, 40);
+    wait_landed();
+    fork
+      miss_stream(0, 6, 1500);
+      miss_stream(1, 6, 1500);
+    join
+    wait_idle();
+    if (stats[6].faw_limited == 0) report_error("no ACT in channel 6 was held by T_FAW");
+    row_check = 0;
+    agents[0].read_limit = 1000;
+    agents[1].read_limit = 1000;
+    drain_and_check();
+  endtask
+
+  // A drain of row hits must carry one WR every four cycles, at the least and the largest write latency
+  task automatic test_write_latency();
+    axi_burst reads[4];
+    int       latencies[2] = '{8, 31};
+    cycle_limit = 10000;
+    power_on_reset();
+    foreach (latencies[step]) begin
+      set_register(TPHY_WRLAT, latencies[step]);
+      wait_landed();
+      for (int group = 0; group < 4; group++) reads[group] = read_line(0, group, line_at(1, group * 4, 18'h200 + step, 0));
+      foreach (reads[group]) wait_read(reads[group]);
+      stats[1].write_run = 0;
+      stats[1].longest_write_run = 0;
+      for (int index = 0; index < 48; index++) begin
+        void'(write_line(index % 2, index % 16, line_at(1, (index % 4) * 4, 18'h200 + step, 1 + index / 4)));
+      end
+      wait_idle();
+      wait_written();
+      $display("TPHY_WRLAT %0d: longest run of WRs four cycles apart is %0d", latencies[step], stats[1].longest_write_run + 1);
+      if (stats[1].longest_write_run < 15) begin
+        report_error($sformatf("TPHY_WRLAT %0d: at most %0d WRs in a row four cycles apart in a drain of 48 row hits (at least 16)",
+                               latencies[step], stats[1].longest_write_run + 1));
+      end
+      wait_cycles(40);
+    end
+    drain_and_check();
+  endtask
+
+  task automatic miss_stream(int port, int channel, int cycles);
+    longint stop = cycle + cycles;
+    while (cycle < stop) begin
+      if (agents[port].ar_queue.size() < 4) begin
+        void'(read_line(port, random_below(16), line_at(channel, random_below(16), random_below(64), random_below(32))));
+      end
+      @(posedge clk_mc);
+    end
+  endtask
+
+  // Reads to two rows per bank, so that hits queue behind misses; the DRAM model checks every PRE
+  // Every read of a row-checked phase must have reached the DRAM with its own RD
+  task automatic check_reads_served();
+    int left = 0;
+    foreach (pending_read_ar[line]) left += pending_read_ar[line].size();
+    if (left != 0) report_error($sformatf("%0d line reads of a reads-only phase never reached the DRAM as their own RD", left));
+    pending_read_ar.delete();
+  endtask
+
+  task automatic row_hit_stream(int cycles);
+    longint stop;
+    pending_read_ar.delete();
+    row_check = 1;
+    agents[0].read_limit = 16;
+    agents[1].read_limit = 16;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      for (int port = 0; port < 2; port++) begin
+        if (agents[port].ar_queue.size() < 3) begin
+          void'(read_line(port, random_below(16), line_at(random_below(8), random_below(4) * 4, 18'h300 + random_below(2),
+                                                          random_below(32))));
+        end
+      end
+      @(posedge clk_mc);
+    end
+    wait_idle();
+    check_reads_served();
+    row_check = 0;
+    agents[0].read_limit = 1000;
+    agents[1].read_limit = 1000;
+  endtask
+
+  // MODEL COUNTEREXAMPLES
+  // The cases of tests/cases/model_counterexamples.rst. Each case gets its own rows, so that line A starts from its
+  // preset contents; channel, bank and column follow the document.
+
+  line_t      case_a;
+  line_t      case_b;
+  int         case_row;
+  bit         stream_on;
+  line_data_t case_a_now;                 // what line A must hold once every write so far is in
+
+  task automatic case_lines(int index);
+    case_row = 16 * index;
+    case_a = line_at(0, 0, case_row, 0);
+    case_b = line_at(0, 0, case_row + 1, 0);
+    case_a_now = initial_line(case_a);
+  endtask
+
+  function automatic line_t stream_line(int k);
+    return line_at(0, 1, case_row, k);
+  endfunction
+
+  function automatic line_t copy_line(int k);
+    return line_at(4, 0, case_row, k);
+  endfunction
+
+  // A pattern that differs in every byte from the line's present contents and from a second pattern
+  function automatic line_data_t pattern(line_data_t unlike, line_data_t other);
+    line_data_t value = {random64(), random64(), random64(), random64(), random64(), random64(), random64(), random64()};
+    for (int index = 0; index < 64; index++) begin
+      while (value[index * 8 +: 8] == unlike[index * 8 +: 8] || value[index * 8 +: 8] == other[index * 8 +: 8]) begin
+        value[index * 8 +: 8] += 8'd1;
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic axi_burst full_write(int port, bit [7:0] id, line_t line, line_data_t data);
+    axi_burst burst = new_burst(port, 1, id, address_of_line(line), 1, 5, BURST_INCR);
+    burst.wdata.push_back(data[255:0]);
+    burst.wdata.push_back(data[511:256]);
+    burst.wstrb.push_back('1);
+    burst.wstrb.push_back('1);
+    send(burst);
+    return burst;
+  endfunction
+
+  // One 8-byte beat at byte 0 of the line
+  function automatic axi_burst partial_write(int port, bit [7:0] id, line_t line, line_data_t data);
+    axi_burst burst = new_burst(port, 1, id, address_of_line(line), 0, 3, BURST_INCR);
+    burst.wdata.push_back(data[255:0]);
+    burst.wstrb.push_back(32'h0000_00FF);
+    send(burst);
+    return burst;
+  endfunction
+
+  function automatic line_data_t with_partial(line_data_t old, line_data_t data);
+    return {old[511:64], data[63:0]};
+  endfunction
+
+  task automatic expect_line(string name, axi_burst read, line_data_t expected, bit before_cap);
+    line_data_t seen;
+    wait_read(read);
+    if (read.rdata.size() != 2) return;
+    seen = {read.rdata[1], read.rdata[0]};
+    if (seen != expected) begin
+      report_error($sformatf("%s: read of %s returned %h, expected %h", name, line_text(read.reads[0].line), seen, expected));
+    end
+    if (before_cap && read.done_cycle - read.handshake_cycle >= 4080) begin
+      report_error($sformatf("%s: read of A took %0d cycles, which needs the age cap", name, read.done_cycle - read.handshake_cycle));
+    end
+  endtask
+
+  // Port 1 reads S1 to S31 in every cycle that arready allows
+  task automatic read_stream_s();
+    int k = 1;
+    while (stream_on) begin
+      if (agents[1].ar_queue.size() == 0) begin
+        void'(read_line(1, 40 + k % 8, stream_line(k)));
+        k = k == 31 ? 1 : k + 1;
+      end
+      @(posedge clk_mc);
+    end
+  endtask
+
+  task automatic settle();
+    stream_on = 0;
+    wait_idle();
+    wait_written();
+    wait_cycles(40);
+  endtask
+
+  task automatic case_copy_races_release();
+    line_data_t p1;
+    axi_burst   write;
+    axi_burst   reads[60];
+    int         k = 1;
+    case_lines(0);
+    p1 = pattern(case_a_now, case_a_now);
+    write = full_write(0, 1, case_a, p1);
+    wait_write(write);
+    foreach (reads[index]) reads[index] = read_line(1, 2, case_a);
+    while (reads[59].done_cycle < 0 && !finished) begin
+      if (agents[0].aw_queue.size() < 2) begin
+        void'(full_write(0, 3 + k % 4, copy_line(k), pattern(initial_line(copy_line(k)), p1)));
+        k = k == 31 ? 1 : k + 1;
+      end
+      @(posedge clk_mc);
+    end
+    foreach (reads[index]) expect_line("copy_races_release", reads[index], p1, 0);
+    settle();
+  endtask
+
+  task automatic case_full_then_partial_drain();
+    line_data_t p1;
+    line_data_t p2;
+    axi_burst   write;
+    axi_burst   reads[60];
+    case_lines(1);
+    p1 = pattern(case_a_now, case_a_now);
+    p2 = pattern(case_a_now, p1);
+    write = full_write(0, 1, case_a, p1);
+    wait_write(write);
+    write = partial_write(0, 1, case_a, p2);
+    wait_write(write);
+    foreach (reads[index]) reads[index] = read_line(1, 2, case_a);
+    foreach (reads[index]) expect_line("full_then_partial_drain", reads[index], with_partial(p1, p2), 0);
+    settle();
+  endtask
+
+  task automatic case_store_load(string name, int index, bit stream, bit two_stores);
+    line_data_t p1;
+    line_data_t p2;
+    line_data_t expected;
+    axi_burst   write;
+    axi_burst   read;
+    case_lines(index);
+    p1 = pattern(case_a_now, case_a_now);
+    p2 = pattern(case_a_now, p1);
+    expected = case_a_now;
+    stream_on = stream;
+    if (stream) begin
+      fork
+        read_stream_s();
+      join_none
+      wait_cycles(50);
+    end
+    if (two_stores) begin
+      write = full_write(0, 1, case_a, p1);
+      wait_write(write);
+      expected = p1;
+    end
+    write = partial_write(0, 1, case_a, p2);
+    wait_write(write);
+    read = read_line(0, 2, case_a);
+    expect_line(name, read, with_partial(expected, p2), 1);
+    settle();
+  endtask
+
+  task automatic case_load_stores_in_drain();
+    line_data_t p1;
+    line_data_t p2;
+    axi_burst   first;
+    axi_burst   second;
+    axi_burst   full;
+    axi_burst   partial;
+    case_lines(5);
+    p1 = pattern(case_a_now, case_a_now);
+    p2 = pattern(case_a_now, p1);
+    set_register(WR_HIGH, 2);
+    set_register(WR_LOW, 1);
+    wait_landed();
+    first = read_line(0, 1, case_b);
+    wait_read(first);
+
+    agents[0].hazard_hold = 0;
+    first = read_line(1, 2, case_a);
+    while (first.handshake_cycle < 0) @(posedge clk_mc);
+    full = full_write(0, 3, case_a, p1);
+    partial = partial_write(0, 3, case_a, p2);
+    wait_write(full);
+    wait_write(partial);
+    expect_line("load_stores_in_drain", first, case_a_now, 1);
+    agents[0].hazard_hold = 1;
+    second = read_line(1, 2, case_a);
+    expect_line("load_stores_in_drain", second, with_partial(p1, p2), 1);
+    settle();
+    set_register(WR_HIGH, REGISTER_RESET[WR_HIGH]);
+    set_register(WR_LOW, REGISTER_RESET[WR_LOW]);
+    wait_landed();
+  endtask
+
+  // Sweeps: a read of A placed 0 to 40 cycles after a write's B, or a write placed 0 to 40 cycles after a read's AR
+  task automatic case_copy_at_write_issue();
+    line_data_t p1;
+    axi_burst   write;
+    axi_burst   read;
+    case_lines(6);
+    for (int offset = 0; offset <= 40; offset++) begin
+      p1 = pattern(case_a_now, case_a_now);
+      write = full_write(0, 1, case_a, p1);
+      wait_write(write);
+      while (cycle + 1 < write.b_cycle + offset) @(posedge clk_mc);
+      read = read_line(1, 2, case_a);
+      expect_line("copy_at_write_issue", read, p1, 0);
+      case_a_now = p1;
+      settle();
+    end
+  endtask
+
+  task automatic case_load_at_write_issue();
+    line_data_t p2;
+    axi_burst   write;
+    axi_burst   read;
+    case_lines(7);
+    read = read_line(0, 1, case_a);
+    wait_read(read);
+    for (int offset = 0; offset <= 40; offset++) begin
+      p2 = pattern(case_a_now, case_a_now);
+      write = partial_write(0, 3, case_a, p2);
+      wait_write(write);
+      while (cycle + 1 < write.b_cycle + offset) @(posedge clk_mc);
+      read = read_line(1, 2, case_a);
+      case_a_now = with_partial(case_a_now, p2);
+      expect_line("load_at_write_issue", read, case_a_now, 1);
+      settle();
+    end
+  endtask
+
+  task automatic case_store_at_read_issue();
+    line_data_t p2;
+    line_data_t seen;
+    axi_burst   write;
+    axi_burst   read;
+    axi_burst   after;
+    case_lines(8);
+    read = read_line(0, 1, case_a);
+    wait_read(read);
+    agents[0].hazard_hold = 0;
+    for (int offset = 0; offset <= 40; offset++) begin
+      p2 = pattern(case_a_now, case_a_now);
+      read = read_line(1, 2, case_a);
+      read.later_writes_free = 1;
+      while (read.handshake_cycle < 0) @(posedge clk_mc);
+      while (cycle + 1 < read.handshake_cycle + offset) @(posedge clk_mc);
+      write = partial_write(0, 3, case_a, p2);
+      wait_write(write);
+      wait_read(read);
+      if (read.rdata.size() == 2) begin
+        seen = {read.rdata[1], read.rdata[0]};
+        if (seen != case_a_now && seen != with_partial(case_a_now, p2)) begin
+          report_error($sformatf("store_at_read_issue: read of A returned %h, neither the old nor the new line", seen));
+        end
+      end
+      case_a_now = with_partial(case_a_now, p2);
+      after = read_line(1, 2, case_a);
+      expect_line("store_at_read_issue", after, case_a_now, 1);
+      settle();
+    end
+    agents[0].hazard_hold = 1;
+  endtask
+
+  task automatic case_copy_with_read_issue();
+    line_data_t p1;
+    axi_burst   write;
+    axi_burst   read;
+    case_lines(9);
+    p1 = pattern(case_a_now, case_a_now);
+    stream_on = 1;
+    fork
+      read_stream_s();
+    join_none
+    wait_cycles(50);
+    for (int repeat_index = 0; repeat_index < 200 && !finished; repeat_index++) begin
+      write = full_write(0, 1, case_a, p1);
+      wait_write(write);
+      read = read_line(0, 2, case_a);
+      expect_line("copy_with_read_issue", read, p1, 0);
+      if (read.done_cycle < 0) break;
+    end
+    settle();
+  endtask
+
+  task automatic test_counterexamples();
+    bit [9:0] chosen;
+    cycle_limit = 40000;
+    power_on_reset();
+    set_register(AGE_CAP, 255);
+    wait_landed();
+    if (!$value$plusargs("cases=%h", chosen)) chosen = '1;
+    if (chosen[0]) case_copy_races_release();
+    if (chosen[1]) case_full_then_partial_drain();
+    if (chosen[2]) case_store_load("store_load_idle", 2, 0, 0);
+    if (chosen[3]) case_store_load("store_load_read_stream", 3, 1, 0);
+    if (chosen[4]) case_store_load("two_stores_load_read_stream", 4, 1, 1);
+    if (chosen[5]) case_load_stores_in_drain();
+    if (chosen[6]) case_copy_at_write_issue();
+    if (chosen[7]) case_load_at_write_issue();
+    if (chosen[8]) case_store_at_read_issue();
+    if (chosen[9]) case_copy_with_read_issue();
+    drain_and_check();
+  endtask
+
+endmodule
