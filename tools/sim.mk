@@ -1,9 +1,11 @@
 POPPY     ?= poppy
 VERILATOR ?= verilator
 
-# Models of the kit cells that the RTL instantiates (the clock gate). Their
-# specify blocks are switched off.
-SIM_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# Models of the kit cells that the RTL instantiates (the clock gate and the
+# clock select). Their specify blocks are switched off.
+SIM_CELL_DIR    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELL_MODELS = $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(SIM_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	-v $(SIM_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 # POPPY
 # $(1): file list, $(2): top, $(3): plusargs, $(4): empty for a four-state run, or a
