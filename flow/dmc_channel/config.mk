@@ -1,0 +1,57 @@
+export DESIGN_NAME = dmc_channel
+
+# SYNTHESIS
+export VERILOG_FILES        = $(sort $(wildcard rtl/common/*.v rtl/channel/*.v))
+export VERILOG_INCLUDE_DIRS = rtl/common
+export VERILOG_HEADERS      = $(wildcard rtl/common/*.vh)
+export SYNTH_BLACKBOXES     =
+export MACRO_LIB_FILES      =
+export SDC_FILE             = constraints/dmc_channel.func.sdc
+export SDC_SHIFT_FILE       = constraints/dmc_channel.shift.sdc
+export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN*
+export SYNTH_GOAL           = speed
+export SYNTH_EFFORT         = medium
+export SYNTH_LEAST_PERIOD   = 1000
+export SYNTH_KEEP_MIN_SIZE  = 500
+export EQUIV_CLOCKS         = clk_mc
+
+# FLOORPLAN
+# A 3:2 core, long side east-west. The DFI pins are on the north edge, which
+# faces the die edge in both rows of the top, and the top's interface on the
+# south edge.
+FLOORPLAN_VARIABLES = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PIN_LAYER OUTER_PINS \
+                      INNER_PINS CENTRE_PIN M6_BANDS M6_BAND_SHARE
+export CORE_UTILIZATION  = 58
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN       = 0.54
+export PIN_LAYER         = M5
+export OUTER_PINS        = dfi_*
+export INNER_PINS        = req_* wdat_* rdat_* fwd_* fetch_* cfg_* scan_* test_mode rst_mc_n
+export CENTRE_PIN        = clk_mc
+export M6_BANDS          = 3
+export M6_BAND_SHARE     = 0.3333
+
+# POWER GRID
+PDN_VARIABLES = PDN_M5_PITCH PDN_M6_PITCH M6_BANDS M6_BAND_SHARE
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 5.4
+
+# SCAN
+# Eight chains of about 1,000 flip-flops; the DFI phase-valid flip-flops,
+# which have an asynchronous clear, have no scan version and stay off them.
+SCAN_VARIABLES = SCAN_FLOP_MAP SCAN_CHAINS SCAN_PORT_OFFSET SCAN_OWN_CLOCKS SCAN_LOCKUP_CELL \
+                 SCAN_SYNC_STAGES SCAN_ROW_BIN
+export SCAN_FLOP_MAP    = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx1 DFFHQNx3:SDFHx1
+export SCAN_CHAINS      = 8
+export SCAN_PORT_OFFSET = 0
+export SCAN_OWN_CLOCKS  =
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_SYNC_STAGES = stage_1 stage_2
+export SCAN_ROW_BIN     = 2.7
+
+# PLACEMENT
+PLACE_VARIABLES = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED
+export PLACE_DENSITY     = 0.68
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_SEED        = 1

@@ -1,0 +1,71 @@
+export DESIGN_NAME    = ersatz_dmc
+export PARTITION_NAME = dmc_channel
+PARTITION_VIEWS       = $(BUILD)/$(PARTITION_NAME)/abstract
+
+# SYNTHESIS
+# The partitions are hardened apart and stay black boxes here.
+export VERILOG_FILES        = $(sort $(wildcard rtl/common/*.v rtl/top/*.v rtl/channel/*.v))
+export VERILOG_INCLUDE_DIRS = rtl/common
+export VERILOG_HEADERS      = $(wildcard rtl/common/*.vh)
+export SYNTH_BLACKBOXES     = $(PARTITION_NAME)
+export MACRO_LIB_FILES      = $(SRAM_LIBS)
+export SDC_FILE             = constraints/ersatz_dmc.func.sdc
+export SDC_SHIFT_FILE       = constraints/ersatz_dmc.shift.sdc
+export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN*
+export SYNTH_GOAL           = speed
+export SYNTH_EFFORT         = medium
+export SYNTH_LEAST_PERIOD   = 1000
+export SYNTH_KEEP_MIN_SIZE  = 500
+
+# LAYOUT VIEWS
+# The memories and the partition's abstract and slow-corner model
+export EXTRA_LEF       = $(SRAM_LEF) $(PARTITION_VIEWS)/$(PARTITION_NAME).lef
+export EXTRA_LIB_FILES = $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION_NAME)_ss.lib
+export EQUIV_CLOCKS         = clk_mc pclk
+
+# FLOORPLAN
+# A west strip for the AXI and APB ports and their logic, then two rows of
+# four partitions around a band of memories. The die follows from the
+# partition's size and the top's cell area.
+FLOORPLAN_VARIABLES = TOP_EDGE_GAP TOP_WEST_STRIP TOP_UTILIZATION TOP_CHANNEL MACRO_GAP \
+                      MACRO_BANK_CHANNEL MACRO_ROW_HALO CORE_MARGIN WEST_PINS CENTRE_PIN
+export TOP_EDGE_GAP       = 6
+export TOP_WEST_STRIP     = 45
+export TOP_UTILIZATION    = 55
+export TOP_CHANNEL        = 10
+export MACRO_GAP          = 5.4
+export MACRO_BANK_CHANNEL = 22
+export MACRO_ROW_HALO     = 2
+export CORE_MARGIN        = 0.54
+export WEST_PINS          = axi0_* axi1_* apb_* scan_* test_mode clk_mc rst_mc_n pclk preset_n
+export CENTRE_PIN         = clk_mc
+
+# POWER GRID
+# M7 to M9 over the whole die, joined to the partitions' M6 straps, and M5
+# and M6 straps for the top's own rows and the memories.
+PDN_VARIABLES = PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH MACRO_ROW_HALO
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 10.8
+export PDN_M7_PITCH = 10.8
+export PDN_M8_PITCH = 21.6
+export PDN_M9_PITCH = 21.6
+
+# SCAN
+# Eight clk_mc chains and one pclk chain on scan_in and scan_out 64 to 72;
+# the partitions' chains pass straight through the top.
+SCAN_VARIABLES = SCAN_FLOP_MAP SCAN_CHAINS SCAN_PORT_OFFSET SCAN_OWN_CLOCKS SCAN_LOCKUP_CELL \
+                 SCAN_SYNC_STAGES SCAN_ROW_BIN
+export SCAN_FLOP_MAP    = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx1 DFFHQNx3:SDFHx1
+export SCAN_CHAINS      = 8
+export SCAN_PORT_OFFSET = 64
+export SCAN_OWN_CLOCKS  = pclk
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_SYNC_STAGES = stage_1 stage_2
+export SCAN_ROW_BIN     = 2.7
+
+# PLACEMENT
+PLACE_VARIABLES = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED
+export PLACE_DENSITY     = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_SEED        = 1

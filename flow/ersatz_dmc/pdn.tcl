@@ -1,0 +1,73 @@
+source flow/common.tcl
+open_stage
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 and straps on M5 for the top's own rows, then a mesh
+# of M7, M8 and M9 over the whole die, which carries the supply to the
+# partitions and the memories. The die's supply pins are the M9 straps.
+# Vias between the upper straps are spread to the cut spacing of V6 to V8.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
+
+# M5 and M7 both run north-south, so M6 straps join them. These run only
+# across the memory band, where they cross no partition; elsewhere the M5
+# straps reach them along the west strip and the channels.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set band_bottom 0
+set band_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION_NAME)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
+  if {[$box yMax] < $middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+}
+set core_bottom [[$block getCoreArea] yMin]
+set m6_pitch $::env(PDN_M6_PITCH)
+set m6_offset [expr {($band_bottom - $core_bottom) / double($dbu) + $::env(MACRO_ROW_HALO)}]
+set m6_count [expr {int((($band_top - $band_bottom) / double($dbu) - 2 * $::env(MACRO_ROW_HALO)) / $m6_pitch) + 1}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
+  -offset [format %.3f $m6_offset] -number_of_straps $m6_count
+
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_M7_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M9_PITCH) -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITIONS
+# The partition's supply pins are its M6 straps, clear of the spine bands;
+# the top's M7 straps cross them.
+define_pdn_grid -name partitions -macro -cells $::env(PARTITION_NAME) -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# MEMORIES
+# The memories' supply pins are M4 rails across the macro. M5 straps over
+# each macro join them to the M6 straps of the band.
+define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeregfile_128x64} -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage

@@ -1,0 +1,95 @@
+# Synthesis and layout, one level at a time. Called with DESIGN set, from the
+# targets of the Makefile. Every stage reads the database of the stage before
+# it and is run again only when the content of one of its inputs, or one of
+# the settings that it reads, has changed.
+
+ifneq ($(DESIGN),)
+
+include flow/asap7.mk
+include flow/$(DESIGN)/config.mk
+
+export BUILD_DIR = $(BUILD)/$(DESIGN)
+export SYNTH_DIR = $(BUILD_DIR)/synth
+export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+export NUM_CORES = $(TOOL_THREADS)
+export EXTRA_LEF ?=
+export EXTRA_LIB_FILES ?=
+
+# Settings that each stage reads; a change to one of them redoes the stage
+SYNTH_SETTINGS     = VERILOG_FILES VERILOG_INCLUDE_DIRS SYNTH_BLACKBOXES MACRO_LIB_FILES LIB_FILES \
+                     DONT_USE_CELLS SYNTH_GOAL SYNTH_EFFORT SYNTH_LEAST_PERIOD SYNTH_KEEP_MIN_SIZE
+FLOORPLAN_SETTINGS = $(FLOORPLAN_VARIABLES) EXTRA_LEF EXTRA_LIB_FILES LIB_FILES
+PDN_SETTINGS       = $(PDN_VARIABLES)
+SCAN_SETTINGS      = $(SCAN_VARIABLES)
+PLACE_SETTINGS     = $(PLACE_VARIABLES)
+STITCH_SETTINGS    = $(SCAN_VARIABLES)
+DETAIL_SETTINGS    = $(PLACE_VARIABLES)
+
+# HASH STAMPS
+# $(1): stamp, $(2): input files, $(3): names of settings. The stamp is
+# written only when the hash differs, so its date moves with the content.
+define hash_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) ; $(foreach v,$(3),printf '%s=%s\n' '$(v)' '$(strip $($(v)))' ;) } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.hash: FORCE
+	$(call hash_stamp,$@,tools/tools.mk tools/synth.tcl $(SDC_FILE) $(VERILOG_FILES) $(VERILOG_HEADERS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.hash
+	rm -rf $(SYNTH_DIR)/stages
+	$(call SYNTHESIZE,$(SYNTH_DIR)/synth.run.json) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	flow/unit_cells.sh $@ > $(SYNTH_DIR)/unit_cells.txt
+
+# LAYOUT STAGES
+# $(1): stage, $(2): script, $(3): input database or netlist, $(4): settings
+define layout_stage
+$(BUILD_DIR)/$(1).hash: FORCE $(3)
+	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(2) $(3) $(SDC_FILE) $(EXTRA_LEF),$(4) EXTRA_LEF)
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).hash
+	STAGE=$(1) STAGE_INPUT=$(3) $$(call LAYOUT,$(2),$(BUILD_DIR)/$(1).log) > /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,flow/$(DESIGN)/floorplan.tcl,$(SYNTH_NETLIST),$(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,pdn,flow/$(DESIGN)/pdn.tcl,$(BUILD_DIR)/floorplan.odb,$(PDN_SETTINGS)))
+$(eval $(call layout_stage,scan,flow/scan_insert.tcl,$(BUILD_DIR)/pdn.odb,$(SCAN_SETTINGS)))
+$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD_DIR)/scan.odb,$(PLACE_SETTINGS)))
+$(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,$(BUILD_DIR)/place.odb,$(STITCH_SETTINGS)))
+$(eval $(call layout_stage,detail,flow/detail_place.tcl,$(BUILD_DIR)/stitch.odb,$(DETAIL_SETTINGS)))
+
+# ABSTRACT
+# The partition's LEF and a timing model for each corner, one session each
+$(BUILD_DIR)/abstract.hash: FORCE $(BUILD_DIR)/detail.odb
+	$(call hash_stamp,$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl flow/abstract.tcl $(BUILD_DIR)/detail.odb $(SDC_FILE),)
+
+$(BUILD_DIR)/abstract/$(DESIGN).lef: $(BUILD_DIR)/abstract.hash
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(LIB_FILES)";; TT) libs="$(TYP_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; esac; \
+	  STAGE=abstract VIEW_CORNER=$$corner CORNER_LIB_FILES="$$libs" STAGE_INPUT=$(BUILD_DIR)/detail.odb \
+	    $(call LAYOUT,flow/abstract.tcl,$(BUILD_DIR)/abstract_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: synth floorplan pdn scan place stitch detail abstract checks equiv
+synth: $(SYNTH_NETLIST)
+floorplan pdn scan place stitch detail: %: $(BUILD_DIR)/%.odb
+abstract: $(BUILD_DIR)/abstract/$(DESIGN).lef
+
+# EQUIVALENCE
+# The last netlist of the placement flow against the RTL
+EQUIV_STAGE ?= stitch
+equiv:
+	$(call EQUIV_CHECK,$(realpath $(BUILD_DIR))/equiv,$(DESIGN),$(realpath $(BUILD_DIR))/$(EQUIV_STAGE).v,$(EQUIV_CLOCKS),$(SYNTH_BLACKBOXES))
+
+# FLOORPLAN AND SCAN CHECKS
+CHECK_STAGE ?= detail
+checks:
+	python3 checks/floorplan_scan.py $(DESIGN) $(BUILD_DIR)/$(CHECK_STAGE).def $(BUILD_DIR)/floorplan.def
+
+endif
