@@ -1,6 +1,6 @@
 // Sizes shared by the top and the channel partition.
 `ifndef DMC_SIZES_VH
 `define DMC_SIZES_VH
-`define DMC_WRITE_QUEUE_DEPTH 24
+`define DMC_WRITE_QUEUE_DEPTH 16
 `define DMC_READ_QUEUE_DEPTH 32
 `endif
