@@ -1,0 +1,22 @@
+# Continuous integration: the bench with mutants at both levels, the partition
+# through global placement with its floorplan and scan checks, equivalence of
+# that netlist with the RTL, and the early constraint checks of every level.
+
+.PHONY: ci ci-function ci-flow ci-equivalence ci-early
+
+SIGNOFF_CI = $(BUILD)/signoff-ci
+
+ci: ci-function ci-flow ci-equivalence ci-early
+
+ci-function:
+	signoff run signoff/ersatz_dmc.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ersatz_dmc-function
+	signoff run signoff/dmc_channel.toml -j 8 --only lock,design --out $(SIGNOFF_CI)/dmc_channel-function
+
+ci-flow:
+	$(MAKE) flow-ci
+
+ci-early: ci-flow
+	$(MAKE) DESIGN=dmc_channel early-database
+	signoff run signoff/dmc_channel.toml -j 8 --early $(BUILD)/dmc_channel/place/dmc_channel.def --out $(SIGNOFF_CI)/dmc_channel-early
+	$(MAKE) DESIGN=ersatz_dmc synth
+	signoff run signoff/ersatz_dmc.toml -j 8 --early $(BUILD)/ersatz_dmc/synth/ersatz_dmc.v --out $(SIGNOFF_CI)/ersatz_dmc-early

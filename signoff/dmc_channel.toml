@@ -1,0 +1,58 @@
+include = "signoff/dmc_channel.limits.toml"
+design = "designs/dmc_channel.json"
+
+[files]
+synth = "build/dmc_channel/synth/dmc_channel.v"
+def = "build/dmc_channel/final/dmc_channel.def"
+gds = "build/dmc_channel/final/dmc_channel.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dmc_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmc_channel.shift.sdc"]
+
+# INNER EDGE
+# Each side of a registered spine hop gets half the period; the top's floorplan holds the
+# spine wire inside that share.
+[[timing.port]]
+name = ["req_*", "wdat_*", "rdat_*", "fwd_*", "fetch_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.030, 0.5555]
+output_ns = [0.0, 0.5555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.030, 0.5555]
+output_ns = [0.0, 0.5555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN SHIFT PORTS
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.150, 1.000]
+output_ns = [0.0, 0.890]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are swapped in after the floorplan and stitched by location after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_mc_n"]
+modes = ["func"]
+reason = "the clk_mc reset asserts asynchronously and releases through sync_reset"
