@@ -92,7 +92,8 @@
   "model": "model/ref/dmc_ref_pkg.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dmc_channel"
   ],
   "platform": "asap7",
   "flow": {
