@@ -159,11 +159,22 @@ module command_scheduler #(
     t_rtw <= cfg_t_rtw;
     t_rfcpb <= cfg_t_rfcpb;
     t_refipb <= cfg_t_refipb;
-    tphy_wrlat <= cfg_tphy_wrlat;
-    trddata_en <= cfg_trddata_en;
     wr_high <= cfg_wr_high;
     wr_low <= cfg_wr_low;
     age_cap <= cfg_age_cap;
+  end
+
+  // The timing copy is undefined until cfg_valid rises, and the clk_dfi side indexes its read
+  // history with TRDDATA_EN from the first edge after reset. The DFI latencies therefore start
+  // from their register reset values and follow the copy only once it is valid.
+  always @(posedge clk) begin
+    if (!local_reset_n) begin
+      tphy_wrlat <= 5'd10;
+      trddata_en <= 5'd8;
+    end else if (cfg_valid) begin
+      tphy_wrlat <= cfg_tphy_wrlat;
+      trddata_en <= cfg_trddata_en;
+    end
   end
 
   // RECOVERY AFTER RESET
@@ -264,8 +275,9 @@ module command_scheduler #(
   end
 
   // AGE PRESCALER
-  // Entries count sixteen ticks of AGE_CAP cycles each, so the cap is AGE_CAP x 16 cycles. A cap
-  // of zero is taken as one.
+  // A tick comes every AGE_CAP cycles, and a cap of zero is taken as one. An entry's first tick
+  // comes up to AGE_CAP cycles after it enters, so the queues mark it aged at its seventeenth
+  // tick. It is then older than AGE_CAP x 16 cycles, and by at most AGE_CAP more.
   reg [7:0] age_prescale;
 
   always @(posedge clk) begin
@@ -284,11 +296,11 @@ module command_scheduler #(
   // REFRESH
   // Refreshes go inside write drains, where reads would wait anyway (the writeback-refresh
   // overlap of "Contribution 2" in High Performance Memory Access Scheduling Using Compute-Phase
-  // Prediction and Writeback-Refresh Overlap), and are forced once they are postponed too long.
-  // The interval is counted from cfg_valid, up to one interval after the DRAM starts counting at
-  // the release, so a refresh is forced at seven owed here, which is eight at most in the DRAM.
+  // Prediction and Writeback-Refresh Overlap), and are forced once eight are owed. The count is
+  // the DRAM's own: one falls due every T_REFIPB cycles from the release of reset, and every
+  // REFPB pays one, those of the recovery included, so it runs from -8 to 8.
   reg  [11:0] refi_count;
-  reg  [3:0]  owed;
+  reg  [4:0]  owed;                       // two's complement
   reg  [15:0] refresh_onehot;
   reg         refresh_active;
   reg         refresh_forced;
@@ -296,19 +308,24 @@ module command_scheduler #(
   reg  [15:0] block_column;
   reg  [15:0] read_hits;                  // per bank: a read that may issue hits the open row
   reg  [15:0] write_hits;
+  reg  [15:0] aged_misses;                // per bank: an unblocked row miss past the age cap
+  reg  [15:0] aged_hits;
 
   // Only hits of the current direction hold a PRE back. A write hit outside a drain can wait
   // for the next drain, and a read miss behind it would then wait for the age cap.
   wire [15:0] hit_pending = drain ? write_hits : read_hits;
 
+  // The interval before the first tick is counted up from the release while the timing copy is
+  // still on its way, and the remainder of the first interval is loaded when it lands.
+  wire [11:0] refi_first    = (t_refipb > refi_count) ? t_refipb - refi_count - 12'd1 : 12'd0;
   wire        refresh_tick  = (state != WAIT_CONFIG) & (refi_count == 12'd0);
-  wire        refresh_paid  = issue_refresh & serving;
-  wire [3:0]  owed_next     = owed + {3'd0, refresh_tick} - {3'd0, refresh_paid};
-  wire        forced_next   = (owed_next >= 4'd7);
+  wire [4:0]  owed_next     = owed + {4'd0, refresh_tick} - {4'd0, issue_refresh};
+  wire        owed_any      = ~owed_next[4] & (owed_next != 5'd0);
+  wire        forced_next   = ~owed_next[4] & (owed_next[3:0] >= 4'd8);
+  wire        drain_window  = write_class & (drain | write_waiting);
   wire        recovery_next = prea_go | ((state == REFRESH_ALL) & ~last_recovery);
   wire        serve_next    = serving | last_recovery;
-  wire        owed_any      = (owed_next != 4'd0);
-  wire        active_next   = recovery_next | (serve_next & owed_any & (forced_next | write_class));
+  wire        active_next   = recovery_next | (serve_next & owed_any & (forced_next | drain_window));
   wire [15:0] onehot_next   = issue_refresh ? {refresh_onehot[14:0], refresh_onehot[15]} : refresh_onehot;
 
   wire refresh_open   = |(refresh_onehot & bank_open);
@@ -319,7 +336,7 @@ module command_scheduler #(
   always @(posedge clk) begin
     if (!local_reset_n) begin
       refi_count <= 12'd0;
-      owed <= 4'd0;
+      owed <= 5'd0;
       refresh_pointer <= 4'd0;
       refresh_onehot <= 16'd1;
       refresh_active <= 1'b0;
@@ -327,7 +344,11 @@ module command_scheduler #(
       block_act <= 16'd0;
       block_column <= 16'd0;
     end else begin
-      if (state == WAIT_CONFIG || refi_count == 12'd0)
+      if (state == WAIT_CONFIG && config_valid)
+        refi_count <= refi_first;
+      else if (state == WAIT_CONFIG)
+        refi_count <= refi_count + {11'd0, ~&refi_count};
+      else if (refi_count == 12'd0)
         refi_count <= t_refipb - 12'd1;
       else
         refi_count <= refi_count - 12'd1;
@@ -358,11 +379,16 @@ module command_scheduler #(
   wire [ENTRIES*5-1:0]  column_all  = {write_column, read_column};
   wire [ENTRIES*6-1:0]  tag_all     = {write_line, read_slot};
 
-  wire [15:0] read_column_ok  = read_ready & ~block_column;
-  wire [15:0] write_column_ok = write_ready & ~block_column;
+  // A bank with a row miss past the age cap takes no more column commands until that miss has
+  // its row. Younger hits would otherwise keep restarting T_RTP or T_WR, and the miss would never
+  // get its PRE. A hit past the cap goes first instead: it lifts the block and holds the aged
+  // miss's PRE, so two aged entries of one bank cannot close each other's rows in turn.
+  wire [15:0] aged_block      = aged_misses & ~aged_hits;
+  wire [15:0] read_column_ok  = read_ready & ~block_column & ~aged_block;
+  wire [15:0] write_column_ok = write_ready & ~block_column & ~aged_block;
   wire [15:0] act_ok          = act_ready & ~block_act;
   wire [15:0] miss_ok         = act_ok | (pre_ready & ~hit_pending);
-  wire [15:0] miss_aged_ok    = act_ok | pre_ready;
+  wire [15:0] miss_aged_ok    = act_ok | (pre_ready & ~aged_hits);
 
   wire [ENTRIES-1:0]    ready;
   wire [ENTRIES-1:0]    eligible;
@@ -399,10 +425,11 @@ module command_scheduler #(
     end
   endgenerate
 
-  // HIT PENDING
-  // A bank's flag holds back an ordinary PRE while an entry that may issue hits its open row.
-  // It is built from registered bits and so lags the queues by one cycle.
+  // HIT PENDING AND AGED MISSES
+  // A bank's hit flag holds back an ordinary PRE while an entry that may issue hits its open
+  // row. The flags are built from registered bits and so lag the queues by one cycle.
   wire [ENTRIES-1:0] pending_hits = valid_all & ~blocked_all & eligible & hit_all;
+  wire [ENTRIES-1:0] aged_ready   = valid_all & ~blocked_all & aged_all;
 
   generate
     for (bank = 0; bank < 16; bank = bank + 1) begin : g_pending
@@ -410,9 +437,13 @@ module command_scheduler #(
         if (!local_reset_n) begin
           read_hits[bank] <= 1'b0;
           write_hits[bank] <= 1'b0;
+          aged_misses[bank] <= 1'b0;
+          aged_hits[bank] <= 1'b0;
         end else begin
           read_hits[bank] <= |(pending_hits[READS-1:0] & members[bank * ENTRIES +: READS]);
           write_hits[bank] <= |(pending_hits[ENTRIES-1:READS] & members[bank * ENTRIES + READS +: WRITES]);
+          aged_misses[bank] <= |(aged_ready & ~hit_all & members[bank * ENTRIES +: ENTRIES]);
+          aged_hits[bank] <= |(aged_ready & hit_all & members[bank * ENTRIES +: ENTRIES]);
         end
       end
     end

@@ -31,7 +31,7 @@ module read_queue #(
   input  wire [3:0]           row_bank,
   input  wire [17:0]          row_opened_row,
 
-  input  wire                 age_tick,         // sixteen ticks make the age cap
+  input  wire                 age_tick,         // the seventeenth tick marks an entry aged
 
   output reg  [DEPTH-1:0]     valid,
   output reg  [DEPTH-1:0]     hit,
@@ -100,7 +100,7 @@ module read_queue #(
       reg  [4:0]  entry_column;
       reg  [5:0]  entry_slot;
       reg  [4:0]  wait_entry;
-      reg  [3:0]  age;
+      reg  [4:0]  age;
       wire        payload_clk;
 
       // PAYLOAD
@@ -141,7 +141,7 @@ module read_queue #(
           latest[entry] <= 1'b1;
           blocked[entry] <= new_wait;
           urgent[entry] <= 1'b0;
-          age <= 4'd0;
+          age <= 5'd0;
           aged[entry] <= 1'b0;
         end else begin
           if (opened)
@@ -161,8 +161,8 @@ module read_queue #(
             blocked[entry] <= 1'b0;
 
           if (age_tick) begin
-            age <= age + 4'd1;
-            if (age == 4'hf)
+            age <= age + 5'd1;
+            if (age == 5'd16)
               aged[entry] <= 1'b1;
           end
         end
