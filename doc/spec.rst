@@ -182,6 +182,13 @@ the APB registers, and their names are those of the register table in doc/interf
   refresh deadline of the FR-FCFS note, section "QoS + refresh-aware arbitration".
 * tFAW. The last four ACT and REFPB times are kept, and a fifth waits for ``T_FAW``, as in the
   writeback-refresh slides, section "Optimization 3: Activate Throttling".
+* Aged misses. A bank with an aged row miss takes no column commands until the miss has its row.
+  An aged hit in the same bank goes first and holds the aged miss's PRE, so two aged entries never
+  close each other's rows. An entry is marked aged on the 17th tick of a counter that ticks every
+  ``AGE_CAP`` cycles, so it is always past the cap and late by at most ``AGE_CAP`` cycles.
+* Refresh count. One refresh falls due every ``T_REFIPB`` cycles from the release of reset and each
+  REFPB pays one, the eight of the recovery included. The count runs from -8 to 8, and a refresh is
+  forced at 8. Outside a drain no refresh is placed until one is forced.
 * Row-hit protection. A registered hit-pending flag per bank blocks an ordinary PRE while queued
   hits to the open row remain. The flag counts hits of the current direction only: reads
   outside a drain and writes inside one. Only an entry past the age cap or a forced refresh
