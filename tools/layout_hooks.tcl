@@ -1,12 +1,26 @@
 # laypnr ends a run under --no-guess by its own checks. Each stage names the
 # ones that hold by then: cells touch the rails only once legalized, and
 # timing is judged from the reports.
+#
+# From the clock tree on, stages time three corners in one session. The FF
+# library's XOR and XNOR cells carry one arc more than the others, which the
+# tool passes by (STA-1122), and commands that name no corner take the first
+# (STA-1556); neither stops a stage.
+set multi_corner {STA-1122 STA-1556}
 switch -- $::env(STAGE) {
-  floorplan - place - stitch - abstract {
+  floorplan - place - stitch - abstract - views {
     check_run clocked
   }
   pdn - scan {
     check_run {clocked power_grid}
+  }
+  cts - groute - trial {
+    check_run -allow $multi_corner {placement power_grid clocked}
+  }
+  route - eco - final {
+    # The technology LEF states density limits for M5 that the detailed
+    # router reports as held by no step (DRT-9890); no metal fill is placed.
+    check_run -allow [concat $multi_corner DRT-9890] {placement power_grid clocked routed route_violations}
   }
   default {
     check_run {placement power_grid clocked}

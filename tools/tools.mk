@@ -8,7 +8,7 @@ EQCHECK ?= eqcheck
 
 # Threads are pinned, so that a stage run again on the same inputs gives the
 # same database.
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 # SYNTHESIS
 # $(1): run record
