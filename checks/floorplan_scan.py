@@ -26,6 +26,7 @@ TOP = {
     "memories": 16,
     "enables": 2,
 }
+REPEATERS = ("BUF", "HB", "INV")    # cells that timing repair strings onto a chain
 TOLERANCE = {"utilization": 1.0, "aspect": 0.01, "m6_share": 0.01, "chain_spread": 0.05}
 
 
@@ -139,7 +140,8 @@ def trace_chains(design, ports, report):
             pin_net[(inst, pin)] = net
 
     # The next stage is the one scan input, or lockup latch, that the net
-    # reaches, also through buffers that repair put on it.
+    # reaches, also through the buffers and inverter pairs that timing
+    # repair put on it.
     def next_stage(net):
         found = []
         pending = [net]
@@ -155,7 +157,7 @@ def trace_chains(design, ports, report):
                     found.append((inst, "QN"))
                 elif pin == "D" and master.startswith("DLL"):
                     found.append((inst, "Q"))
-                elif pin == "A" and master.startswith(("BUF", "HB")):
+                elif pin == "A" and master.startswith(REPEATERS):
                     pending.append(pin_net.get((inst, "Y")))
         return found[0] if len(found) == 1 else None
 
@@ -171,7 +173,7 @@ def trace_chains(design, ports, report):
                 if (inst, pin) == ("PIN", port):
                     return True
                 master = design["components"].get(inst, ("",))[0]
-                if pin == "A" and master.startswith(("BUF", "HB")):
+                if pin == "A" and master.startswith(REPEATERS):
                     pending.append(pin_net.get((inst, "Y")))
         return False
 

@@ -16,9 +16,11 @@ create_generated_clock -name clk_dfi -source [get_ports clk_mc] -edges {1 2 5} $
 set_clock_uncertainty -setup 67 [get_clocks clk_dfi]
 set_clock_uncertainty -hold 10 [get_clocks clk_dfi]
 
-# clk_mc stops at the divider's gate. Its output carries only clk_dfi, and
-# would else clock the clk_dfi registers as clk_mc registers too.
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_mc] $dfi_gate
+# clk_mc stops at the loads of the divider's gate, so that the gate's output
+# carries only clk_dfi and the clk_dfi registers are no clk_mc registers too.
+# Stopped at the gate's own output, it would cut clk_dfi off from its master.
+set dfi_gate_loads [get_pins -of_objects [get_nets -of_objects $dfi_gate] -filter "direction == input"]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_mc] $dfi_gate_loads
 
 # CLK_DFI_OUT
 # The forwarded copy of clk_dfi on dfi_clk, which every DFI pin is timed
@@ -55,9 +57,9 @@ set_output_delay -clock clk_dfi_out -min -60 $dfi_outputs
 set_input_delay -clock clk_dfi_out -max 1000 $dfi_inputs
 set_input_delay -clock clk_dfi_out -min 150 $dfi_inputs
 
-# dfi_clk carries clk_dfi as data, so it takes the same budget against the
-# gate's clock: it always meets it, and the port is then no unconstrained
-# endpoint. A delay against clk_dfi_out itself is refused on its own source.
+# dfi_clk keeps the DFI output budget, against clk_dfi, since check_setup
+# would else report the port as an unconstrained endpoint. It carries only
+# the forwarded clock, which clk_dfi_out times at the pin.
 set_output_delay -clock clk_dfi -max 890 [get_ports dfi_clk]
 set_output_delay -clock clk_dfi -min -60 [get_ports dfi_clk]
 
@@ -66,7 +68,7 @@ set_output_delay -clock clk_dfi -min -60 [get_ports dfi_clk]
 # partition, so each side of the pin gets half of the clk_mc period.
 set clk_mc_ref [at_mean_arrival clk_mc]
 set inner_budget [expr {0.5 * $clk_mc_period}]
-set inner_inputs [get_ports -filter "direction == input" {req_* wdat_* cfg_* scan_in*}]
+set inner_inputs [get_ports -filter "direction == input" {req_* wdat_* cfg_* scan_* test_mode}]
 set inner_outputs [get_ports -filter "direction == output" {req_* fetch_* fwd_* rdat_* scan_out*}]
 set_input_delay {*}$clk_mc_ref -max $inner_budget $inner_inputs
 set_input_delay {*}$clk_mc_ref -min 30 $inner_inputs

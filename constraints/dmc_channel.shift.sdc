@@ -41,8 +41,9 @@ set_output_delay -clock clk_dfi_out -min -60 $dfi_outputs
 set_input_delay -clock clk_dfi_out -max 1000 $dfi_inputs
 set_input_delay -clock clk_dfi_out -min 150 $dfi_inputs
 
-# dfi_clk carries clk_mc as data here. The budget against clk_mc always
-# holds, and the port is then no unconstrained endpoint.
+# dfi_clk keeps the DFI output budget, against clk_mc, since check_setup
+# would else report the port as an unconstrained endpoint. It carries only
+# the forwarded clock, which clk_dfi_out times at the pin.
 set_output_delay -clock clk_mc -max 890 [get_ports dfi_clk]
 set_output_delay -clock clk_mc -min -60 [get_ports dfi_clk]
 

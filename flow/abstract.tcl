@@ -9,7 +9,7 @@ read_db $::env(STAGE_INPUT)
 
 # The constraints are read without their input driving cells, which would
 # else count into every arc of the model.
-set out_dir $build_dir/abstract
+set out_dir $build_dir/$::env(VIEW_DIR)
 file mkdir $out_dir
 set source [open $::env(SDC_FILE)]
 set views_sdc [open $out_dir/views.sdc w]
@@ -20,11 +20,23 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $views_sdc
+
+# A routed partition is timed on its tree and its extracted wires, a placed
+# one on ideal clocks and estimated wires.
+set routed [expr {$::env(VIEW_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $out_dir/views.sdc
 source $::env(SET_RC_TCL)
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING MODEL
-estimate_parasitics -placement
 set corner [string tolower $::env(VIEW_CORNER)]
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 

@@ -30,4 +30,6 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export SET_RC_TCL    = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 export MAKE_TRACKS   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS      = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 export FILL_CELLS    = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))

@@ -12,6 +12,17 @@ proc read_views {} {
   }
 }
 
+# From the clock tree on, every stage times three corners in one session:
+# setup at SS, hold at SS, TT and FF.
+proc read_corner_views {} {
+  define_corners ss tt ff
+  foreach {corner libs} [list ss $::env(LIB_FILES) tt $::env(TYP_LIB_FILES) ff $::env(FAST_LIB_FILES)] {
+    foreach lib [concat $libs $::env(EXTRA_LIB_FILES)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc read_physical_views {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(EXTRA_LEF)] {
@@ -38,6 +49,61 @@ proc open_stage {} {
   read_views
   read_db $::env(STAGE_INPUT)
   read_constraints
+}
+
+# Behind the tree the port budgets follow the registers' mean clock arrival,
+# so the constraints are read with the tree marked as built. The flow leaves
+# scan_en free, unlike the functional mode, so that it gets a buffer tree and
+# the scan paths get hold repair; the shift mode's own constraints hold it
+# at sign-off.
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+
+  # The layout tool also times the forwarded clock as data at its own port,
+  # against the divider's gate, where the sign-off timer sees no path. The
+  # flow cuts that path, so that hold repair leaves the clock alone.
+  set_false_path -to [get_ports $::env(FORWARDED_CLOCK_PORT)]
+}
+
+proc open_timed_stage {} {
+  read_corner_views
+  read_db $::env(STAGE_INPUT)
+  read_built_constraints
+}
+
+# One extraction of the routed wires serves the three corners, which differ
+# by their cells' libraries. It goes after save_stage, since it drops the
+# router's patches from the database.
+proc extract_corners {name} {
+  global build_dir
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build_dir/$name.spef
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+# Worst setup slack at SS and worst hold slack at each corner, with the
+# paths behind them
+proc report_corners {name} {
+  global build_dir
+  set summary [open $build_dir/reports/${name}_summary.rpt w]
+  foreach corner {ss tt ff} {
+    puts $summary [format "%s setup %.1f tns %.1f hold %.1f tns %.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $summary
+  report_design_area >> $build_dir/reports/${name}_summary.rpt
+  report_checks -path_delay max -scene ss -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    > $build_dir/reports/${name}_setup.rpt
+  foreach corner {ss tt ff} {
+    report_checks -path_delay min -scene $corner -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+      > $build_dir/reports/${name}_hold_$corner.rpt
+  }
 }
 
 proc save_stage {} {

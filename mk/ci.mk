@@ -16,7 +16,6 @@ ci-flow:
 	$(MAKE) flow-ci
 
 ci-early: ci-flow
-	$(MAKE) DESIGN=dmc_channel early-database
-	signoff run signoff/dmc_channel.toml -j 8 --early $(BUILD)/dmc_channel/place/dmc_channel.def --out $(SIGNOFF_CI)/dmc_channel-early
+	signoff run signoff/dmc_channel.toml -j 8 --early $(BUILD)/dmc_channel/stitch.def --out $(SIGNOFF_CI)/dmc_channel-early
 	$(MAKE) DESIGN=ersatz_dmc synth
 	signoff run signoff/ersatz_dmc.toml -j 8 --early $(BUILD)/ersatz_dmc/synth/ersatz_dmc.v --out $(SIGNOFF_CI)/ersatz_dmc-early

@@ -24,6 +24,8 @@ SCAN_SETTINGS      = $(SCAN_VARIABLES)
 PLACE_SETTINGS     = $(PLACE_VARIABLES)
 STITCH_SETTINGS    = $(SCAN_VARIABLES)
 DETAIL_SETTINGS    = $(PLACE_VARIABLES)
+CTS_SETTINGS       = $(PLACE_VARIABLES) $(CTS_VARIABLES)
+ROUTE_SETTINGS     = $(CTS_VARIABLES) $(ROUTE_VARIABLES)
 
 # HASH STAMPS
 # $(1): stamp, $(2): input files, $(3): names of settings. The stamp is
@@ -62,30 +64,59 @@ $(eval $(call layout_stage,scan,flow/scan_insert.tcl,$(BUILD_DIR)/pdn.odb,$(SCAN
 $(eval $(call layout_stage,place,flow/place.tcl,$(BUILD_DIR)/scan.odb,$(PLACE_SETTINGS)))
 $(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,$(BUILD_DIR)/place.odb,$(STITCH_SETTINGS)))
 $(eval $(call layout_stage,detail,flow/detail_place.tcl,$(BUILD_DIR)/stitch.odb,$(DETAIL_SETTINGS)))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD_DIR)/detail.odb,$(CTS_SETTINGS)))
+$(eval $(call layout_stage,groute,flow/global_route.tcl,$(BUILD_DIR)/cts.odb,$(ROUTE_SETTINGS)))
+$(eval $(call layout_stage,route,flow/detail_route.tcl,$(BUILD_DIR)/groute.odb,$(ROUTE_SETTINGS)))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb,$(ROUTE_SETTINGS)))
+$(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb
+$(eval $(call layout_stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,FILL_CELLS))
 
-# ABSTRACT
-# The partition's LEF and a timing model for each corner, one session each
-$(BUILD_DIR)/abstract.hash: FORCE $(BUILD_DIR)/detail.odb
-	$(call hash_stamp,$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl flow/abstract.tcl $(BUILD_DIR)/detail.odb $(SDC_FILE),)
+# GDS
+# The final DEF with the drawn cells merged in, by KLayout
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/merge_gds.py
+	KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
+	  klayout -zz -r flow/merge_gds.py -rd def=$(BUILD_DIR)/final.def -rd out=$@ > $(BUILD_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
 
-$(BUILD_DIR)/abstract/$(DESIGN).lef: $(BUILD_DIR)/abstract.hash
+# ABSTRACT AND VIEWS
+# The partition's LEF and a timing model for each corner, one session each:
+# from the placed database for the top's early start (abstract), and from
+# the routed one with its extracted wires for hand-off and sign-off (views).
+# $(1): folder, $(2): database, $(3): parasitics or nothing
+define partition_views
+$(BUILD_DIR)/$(1).hash: FORCE $(2) $(3)
+	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl flow/abstract.tcl $(2) $(3) $(SDC_FILE),)
+
+$(BUILD_DIR)/$(1)/$(DESIGN).lef: $(BUILD_DIR)/$(1).hash
 	@for corner in SS TT FF; do \
-	  case $$corner in SS) libs="$(LIB_FILES)";; TT) libs="$(TYP_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; esac; \
-	  STAGE=abstract VIEW_CORNER=$$corner CORNER_LIB_FILES="$$libs" STAGE_INPUT=$(BUILD_DIR)/detail.odb \
-	    $(call LAYOUT,flow/abstract.tcl,$(BUILD_DIR)/abstract_$$corner.log) > /dev/null 2>&1 \
-	    || { tail -30 $(BUILD_DIR)/abstract_$$corner.log; exit 1; }; \
+	  case $$$$corner in SS) libs="$(LIB_FILES)";; TT) libs="$(TYP_LIB_FILES)";; FF) libs="$(FAST_LIB_FILES)";; esac; \
+	  STAGE=$(1) VIEW_DIR=$(1) VIEW_SPEF=$(3) VIEW_CORNER=$$$$corner CORNER_LIB_FILES="$$$$libs" STAGE_INPUT=$(2) \
+	    $$(call LAYOUT,flow/abstract.tcl,$(BUILD_DIR)/$(1)_$$$$corner.log) > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/$(1)_$$$$corner.log; exit 1; }; \
 	done
+endef
 
-.PHONY: synth floorplan pdn scan place stitch detail abstract checks equiv
+$(eval $(call partition_views,abstract,$(BUILD_DIR)/detail.odb,))
+$(eval $(call partition_views,views,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef))
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
+
+.PHONY: synth floorplan pdn scan place stitch detail cts groute route eco final gds abstract views checks equiv layout-run
 synth: $(SYNTH_NETLIST)
-floorplan pdn scan place stitch detail: %: $(BUILD_DIR)/%.odb
+floorplan pdn scan place stitch detail cts groute route eco final: %: $(BUILD_DIR)/%.odb
+gds: $(BUILD_DIR)/final.gds
 abstract: $(BUILD_DIR)/abstract/$(DESIGN).lef
+views: $(BUILD_DIR)/views/$(DESIGN).lef
 
 # EQUIVALENCE
 # The last netlist of the placement flow against the RTL
 EQUIV_STAGE ?= stitch
 equiv:
 	$(call EQUIV_CHECK,$(realpath $(BUILD_DIR))/equiv,$(DESIGN),$(realpath $(BUILD_DIR))/$(EQUIV_STAGE).v,$(EQUIV_CLOCKS),$(SYNTH_BLACKBOXES))
+
+# A script of one's own on a saved stage, for a look or a trial
+# (make DESIGN=... layout-run SCRIPT=... STAGE_INPUT=... LOG=...)
+layout-run:
+	STAGE=$(or $(STAGE),trial) STAGE_INPUT=$(STAGE_INPUT) $(call LAYOUT,$(SCRIPT),$(or $(LOG),$(BUILD_DIR)/trial.log))
 
 # FLOORPLAN AND SCAN CHECKS
 CHECK_STAGE ?= detail

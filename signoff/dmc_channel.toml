@@ -3,8 +3,8 @@ design = "designs/dmc_channel.json"
 
 [files]
 synth = "build/dmc_channel/synth/dmc_channel.v"
-def = "build/dmc_channel/final/dmc_channel.def"
-gds = "build/dmc_channel/final/dmc_channel.gds"
+def = "build/dmc_channel/final.def"
+gds = "build/dmc_channel/final.gds"
 
 # MODES
 [[mode]]
@@ -33,6 +33,14 @@ input_ns = [0.030, 0.5555]
 output_ns = [0.0, 0.5555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# CLOCK AND RESET
+# Driven from the top's tree and reset logic; rst_mc_n is bounded by its
+# set_max_delay alone.
+[[timing.port]]
+name = ["clk_mc", "rst_mc_n"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
 
 # SCAN SHIFT PORTS
 [[timing.port]]

@@ -3,8 +3,8 @@ design = "designs/ersatz_dmc.json"
 
 [files]
 synth = "build/ersatz_dmc/synth/ersatz_dmc.v"
-def = "build/ersatz_dmc/final/ersatz_dmc.def"
-gds = "build/ersatz_dmc/final/ersatz_dmc.gds"
+def = "build/ersatz_dmc/final.def"
+gds = "build/ersatz_dmc/final.gds"
 
 # MACROS
 [[macro]]
@@ -18,7 +18,7 @@ model = ["model/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "dmc_channel"
 lef = "build/dmc_channel/views/dmc_channel.lef"
-gds = "build/dmc_channel/final/dmc_channel.gds"
+gds = "build/dmc_channel/final.gds"
 lib = { slow = "build/dmc_channel/views/dmc_channel_ss.lib", typical = "build/dmc_channel/views/dmc_channel_tt.lib", fast = "build/dmc_channel/views/dmc_channel_ff.lib" }
 
 # MODES
@@ -29,6 +29,13 @@ sdc = ["constraints/ersatz_dmc.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ersatz_dmc.shift.sdc"]
+
+# CLOCK AND RESET PORTS
+[[timing.port]]
+name = ["clk_mc", "pclk", "rst_mc_n", "preset_n"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # TEST PORTS
 [[timing.port]]

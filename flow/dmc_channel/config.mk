@@ -55,3 +55,31 @@ export PLACE_DENSITY     = 0.68
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_SEED        = 1
+
+# CLOCK TREE
+# The divider's gates, test mux and phase flip-flop stand at the core's
+# centre, where both trees start.
+CTS_VARIABLES = CLOCK_SITE_CELLS CLOCK_MUX_CELL FORWARDED_CLOCK_PORT MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CLOCK_BUFFERS \
+                CLOCK_ROOT_BUFFER CLOCK_LEAF_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+export CLOCK_SITE_CELLS  = u_clkdiv.u_mc_gate.u_icg u_clkdiv.u_dfi_gate.u_icg u_clkdiv.u_test_mux.u_select \
+                           u_clkdiv.u_test_mux.u_select_inverter u_clkdiv.dfi_phase$$_DFF_P_
+export CLOCK_MUX_CELL    = u_clkdiv.u_test_mux.u_select
+export FORWARDED_CLOCK_PORT = dfi_clk
+export MIN_CLOCK_LAYER   = M4
+export CLOCK_WIRE_LAYER  = M5
+export CLOCK_BUFFERS     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_MAX_SKEW    = 25
+export CLOCK_MAX_SLEW    = 50
+export SETUP_MARGIN      = 20
+export HOLD_MARGIN       = 5
+
+# ROUTING
+# M2 to M6, with a fifth of each layer's capacity kept back for the detailed
+# router. Detailed routing starts only within 25 ps of setup at SS.
+ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP ROUTE_ITERATIONS ROUTE_SEED
+export ROUTING_ADJUSTMENT = 0.2
+export ROUTE_LEAST_SETUP  = -25
+export ROUTE_ITERATIONS   = 64
+export ROUTE_SEED         = 1

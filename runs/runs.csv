@@ -1,0 +1,6 @@
+run,level,stage reached,WNS setup SS (ps),TNS (ps),worst hold (ps),overflow,DRC count,cell area (um2),note
+001,dmc_channel,detailed placement,+41.0,0,,,,6093,ideal clocks; 33444 cells after synthesis
+002,dmc_channel,clock tree,+48.2,0,+5.9 (FF),,,6328,DFI port buffer moved to the tree's root; 3390 to 958 hold buffers
+003,dmc_channel,final with fillers,+54.7,0,+4.9 (FF),0,0,6341,extracted; 1023 hold buffers
+004,dmc_channel,sign-off timing groups,+91.3,0,+3.7 (FF),,,6357,exceptions clocks and sdc failed; build of the second RTL version
+005,dmc_channel,sign-off timing groups,+65.7,0,+5.3 (FF),0,0,6341,all eight timing groups pass; build of run 003
