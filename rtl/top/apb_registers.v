@@ -103,16 +103,13 @@ module apb_registers (
     endcase
   end
 
+  // The transfer registers take no reset, because the synchronizer releases it one cycle after
+  // the first access phase can begin and that access would get a second wait state. A cycle
+  // without an access clears them, and the output gate holds pready low during the reset.
   always @(posedge pclk) begin
-    if (preset) begin
-      pready_q  <= 1'b0;
-      pslverr_q <= 1'b0;
-      prdata_q  <= 32'd0;
-    end else begin
-      pready_q  <= access && !pready_q;
-      pslverr_q <= access && !pready_q && !mapped;
-      prdata_q  <= (access && !pready_q && mapped && !pwrite) ? read_value : 32'd0;
-    end
+    pready_q  <= access && !pready_q;
+    pslverr_q <= access && !pready_q && !mapped;
+    prdata_q  <= (access && !pready_q && mapped && !pwrite) ? read_value : 32'd0;
   end
 
   assign pready  = pready_q && preset_sync_n;

@@ -11,50 +11,76 @@ module free_list (
   output reg  [5:0]  index_1
 );
 
-  // The lowest set bit is isolated by x & -x and encoded by OR trees, so the depth stays
-  // logarithmic
-  function [5:0] lowest_set;
+  // Bit i of the result is set when a bit below i is set: a prefix OR of log depth
+  function [63:0] set_below;
     input [63:0] bits;
-    reg   [63:0] lowest;
+    reg   [63:0] below;
+    begin
+      below     = bits << 1;
+      below     = below | (below << 1);
+      below     = below | (below << 2);
+      below     = below | (below << 4);
+      below     = below | (below << 8);
+      below     = below | (below << 16);
+      set_below = below | (below << 32);
+    end
+  endfunction
+
+  function [5:0] index_of;
+    input [63:0] one_hot;
     integer position;
     begin
-      lowest     = bits & (~bits + 64'd1);
-      lowest_set = 6'd0;
+      index_of = 6'd0;
       for (position = 0; position < 64; position = position + 1) begin
-        lowest_set = lowest_set | ({6{lowest[position]}} & position[5:0]);
+        index_of = index_of | ({6{one_hot[position]}} & position[5:0]);
       end
     end
   endfunction
 
   reg  [63:0] free;
   reg  [63:0] reversed;
+  reg  [63:0] high_one;
   integer     position;
+
+  // Port 0 holds the lowest free entry and port 1 the highest
+  wire [63:0] free_below     = set_below(free);
+  wire [63:0] reversed_below = set_below(reversed);
+  wire [63:0] low_one        = free & ~free_below;
+  wire [63:0] reversed_one   = reversed & ~reversed_below;
+  wire [5:0]  low            = index_of(low_one);
+  wire [5:0]  high           = ~index_of(reversed_one);
+  wire        any            = free != 64'd0;
+  wire        two            = (free & free_below) != 64'd0;
 
   always @(*) begin
     for (position = 0; position < 64; position = position + 1) begin
       reversed[position] = free[63 - position];
+      high_one[position] = reversed_one[63 - position];
     end
   end
 
-  // Port 0 holds the lowest free entry and port 1 the highest
-  wire [5:0] low  = lowest_set(free);
-  wire [5:0] high = ~lowest_set(reversed);
-  wire       any  = free != 64'd0;
-  wire       two  = (free & (free - 64'd1)) != 64'd0;
+  // The held entries are chosen from the registered list, so a take only selects a refill.
+  // When both ports want the last free entry they take turns, or a port that keeps taking
+  // would starve the other.
+  reg turn;
 
-  // The held entries are chosen from the registered list, so a take only selects a refill
-  wire refill_0 = (take_0 || !ready_0) && any;
-  wire refill_1 = (take_1 || !ready_1) && (refill_0 ? two : any);
+  wire want_0   = take_0 || !ready_0;
+  wire want_1   = take_1 || !ready_1;
+  wire contest  = want_0 && want_1 && any && !two;
+  wire refill_0 = want_0 && any && !(contest && turn);
+  wire refill_1 = want_1 && (refill_0 ? two : any);
 
-  wire [63:0] held = (refill_0 ? 64'd1 << low : 64'd0) | (refill_1 ? 64'd1 << high : 64'd0);
+  wire [63:0] held = ({64{refill_0}} & low_one) | ({64{refill_1}} & high_one);
 
   always @(posedge clk) begin
     if (core_reset) begin
       free    <= {64{1'b1}};
       ready_0 <= 1'b0;
       ready_1 <= 1'b0;
+      turn    <= 1'b0;
     end else begin
       free    <= (free & ~held) | freed;
+      turn    <= turn ^ contest;
       ready_0 <= refill_0 || (ready_0 && !take_0);
       ready_1 <= refill_1 || (ready_1 && !take_1);
     end

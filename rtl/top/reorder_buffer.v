@@ -5,6 +5,8 @@ module reorder_buffer (
   input  wire          run,
   input  wire          scan_en,
 
+  input  wire          accept_valid_0,   // AR handshake of the port
+  input  wire [7:0]    accept_id_0,
   input  wire [1:0]    read_bank_0,
   input  wire          read_first_0,
   input  wire          read_last_0,
@@ -17,6 +19,8 @@ module reorder_buffer (
   output wire [5:0]    read_slot_0,
   input  wire          read_grant_0,
   output wire          id_table_full_0,
+  input  wire          accept_valid_1,   // AR handshake of the port
+  input  wire [7:0]    accept_id_1,
   input  wire [1:0]    read_bank_1,
   input  wire          read_first_1,
   input  wire          read_last_1,
@@ -116,7 +120,7 @@ module reorder_buffer (
   reg [255:0] written_a;
   reg [255:0] written_b;
   reg [255:0] last_visit;
-  reg [7:0]   link [0:255];
+  wire [2047:0] link;                  // 8 bits a slot
 
   wire [3:0] bank_written_a;
   wire [3:0] bank_written_b;
@@ -172,27 +176,41 @@ module reorder_buffer (
   wire [7:0] link_address_0;
   wire [7:0] link_address_1;
 
-  always @(posedge clk) begin
-    if (link_write_0) begin
-      link[link_write_index_0] <= alloc_slot_0;
+  // Each link sits under its own clock gate. The two ports never write the same link, since
+  // each writes the slot that it allocated last.
+  genvar slot_index;
+  generate
+    for (slot_index = 0; slot_index < 256; slot_index = slot_index + 1) begin : g_link
+      wire       write_0 = link_write_0 && link_write_index_0 == slot_index;
+      wire       write_1 = link_write_1 && link_write_index_1 == slot_index;
+      wire       link_clk;
+      reg  [7:0] next_slot;
+
+      clock_gate u_link_gate (
+        .clk      (clk),
+        .enable   (write_0 || write_1),
+        .scan_en  (scan_en),
+        .gated_clk(link_clk)
+      );
+
+      always @(posedge link_clk) begin
+        next_slot <= write_1 ? alloc_slot_1 : alloc_slot_0;
+      end
+
+      assign link[8*slot_index +: 8] = next_slot;
     end
-    if (link_write_1) begin
-      link[link_write_index_1] <= alloc_slot_1;
-    end
-  end
+  endgenerate
 
   wire [255:0] ready = written_a & written_b;
 
   // ID TABLES
 
-  wire [255:0] heads_0;
-  wire [255:0] heads_1;
+  wire [7:0]   head_slot_0;
+  wire [7:0]   head_slot_1;
   wire         can_bypass_0;
   wire         can_bypass_1;
   wire         bypass_take_0;
   wire         bypass_take_1;
-  wire [7:0]   bypass_slot_0;
-  wire [7:0]   bypass_slot_1;
   wire         want_0;
   wire         want_1;
   wire [7:0]   want_slot_0;
@@ -205,6 +223,9 @@ module reorder_buffer (
   read_return u_return_0 (
     .clk             (clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
+    .accept_valid    (accept_valid_0),
+    .accept_id       (accept_id_0),
     .present_first   (read_first_0),
     .present_id      (read_id_0),
     .id_ready        (id_ready_0),
@@ -221,11 +242,10 @@ module reorder_buffer (
     .ready           (ready),
     .last_visit      (last_visit),
     .link_address    (link_address_0),
-    .link_data       (link[link_address_0]),
-    .heads           (heads_0),
+    .link_data       (link[8*link_address_0 +: 8]),
+    .head_slot       (head_slot_0),
     .can_bypass      (can_bypass_0),
     .bypass_take     (bypass_take_0),
-    .bypass_slot     (bypass_slot_0),
     .want            (want_0),
     .want_slot       (want_slot_0),
     .grant           (grant_0),
@@ -244,6 +264,9 @@ module reorder_buffer (
   read_return u_return_1 (
     .clk             (clk),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
+    .accept_valid    (accept_valid_1),
+    .accept_id       (accept_id_1),
     .present_first   (read_first_1),
     .present_id      (read_id_1),
     .id_ready        (id_ready_1),
@@ -260,11 +283,10 @@ module reorder_buffer (
     .ready           (ready),
     .last_visit      (last_visit),
     .link_address    (link_address_1),
-    .link_data       (link[link_address_1]),
-    .heads           (heads_1),
+    .link_data       (link[8*link_address_1 +: 8]),
+    .head_slot       (head_slot_1),
     .can_bypass      (can_bypass_1),
     .bypass_take     (bypass_take_1),
-    .bypass_slot     (bypass_slot_1),
     .want            (want_1),
     .want_slot       (want_slot_1),
     .grant           (grant_1),
@@ -304,21 +326,14 @@ module reorder_buffer (
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bypass
       wire [7:0] slot = {bank[1:0], copy_slot[6*bank +: 6]};
-      assign bypass_0[bank] = copy_go[bank] && can_bypass_0 && heads_0[slot];
-      assign bypass_1[bank] = copy_go[bank] && can_bypass_1 && heads_1[slot];
+      assign bypass_0[bank] = copy_go[bank] && can_bypass_0 && head_slot_0 == slot;
+      assign bypass_1[bank] = copy_go[bank] && can_bypass_1 && head_slot_1 == slot;
     end
   endgenerate
 
-  // One copy a port goes straight to its return path; the lowest bank wins
-  wire [3:0] chosen_0 = bypass_0 & (~bypass_0 + 4'd1);
-  wire [3:0] chosen_1 = bypass_1 & (~bypass_1 + 4'd1);
-
+  // Each port waits for one slot, so at most one bank matches it
   assign bypass_take_0 = bypass_0 != 4'd0;
   assign bypass_take_1 = bypass_1 != 4'd0;
-  assign bypass_slot_0 = chosen_0[0] ? {2'd0, copy_slot[5:0]}   : chosen_0[1] ? {2'd1, copy_slot[11:6]}
-                       : chosen_0[2] ? {2'd2, copy_slot[17:12]} : {2'd3, copy_slot[23:18]};
-  assign bypass_slot_1 = chosen_1[0] ? {2'd0, copy_slot[5:0]}   : chosen_1[1] ? {2'd1, copy_slot[11:6]}
-                       : chosen_1[2] ? {2'd2, copy_slot[17:12]} : {2'd3, copy_slot[23:18]};
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -332,7 +347,7 @@ module reorder_buffer (
                                 || (grant_1 && want_slot_1[7:6] == bank_index[1:0]);
       end
       notice_valid  <= copy_go;
-      notice_bypass <= chosen_0 | chosen_1;
+      notice_bypass <= bypass_0 | bypass_1;
       copy_a_now    <= notice_valid;
     end
   end
@@ -348,7 +363,7 @@ module reorder_buffer (
       end
       if (copy_go[bank_index]) begin
         notice_slot[bank_index] <= copy_slot[6*bank_index +: 6];
-        notice_port[bank_index] <= chosen_1[bank_index];
+        notice_port[bank_index] <= bypass_1[bank_index];
       end
     end
   end

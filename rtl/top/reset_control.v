@@ -1,4 +1,4 @@
-// clk_mc reset sequence: quiesce at assertion, drain for 48 cycles, then reset the top.
+// clk_mc reset sequence: quiesce at assertion, finish issued work for 96 cycles, then reset the top.
 module reset_control (
   input  wire clk_mc,
   input  wire rst_mc_n,
@@ -6,6 +6,8 @@ module reset_control (
   output wire port_run,            // the same, only for the AXI ready and valid outputs
   output reg  core_reset           // synchronous reset of the top's clk_mc logic
 );
+
+  localparam integer QUIESCE_CYCLES = 96;
 
   wire rst_sync_n;
 
@@ -24,23 +26,26 @@ module reset_control (
     .rst_out_n(port_run)
   );
 
-  reg [5:0] drain_count;
-  reg [1:0] release_count;
+  // QUIESCE DELAY
 
-  // The drain counter saturates, so it also settles from any power-on value
-  wire drain_done = drain_count >= 6'd48;
+  // The delay is a shift register of the synchronized reset, not a counter, so it comes out
+  // known from an unknown power-on state. It matches the partition's own delay, so fetches of
+  // WRs issued before the assertion are still served until the partitions are reset.
+  reg [QUIESCE_CYCLES-1:0] quiesce;
+
+  wire stop = !rst_sync_n;
 
   always @(posedge clk_mc) begin
-    if (rst_sync_n) begin
-      drain_count <= 6'd0;
-    end else if (!drain_done) begin
-      drain_count <= drain_count + 6'd1;
-    end
+    quiesce <= {quiesce[QUIESCE_CYCLES-2:0] & {(QUIESCE_CYCLES-1){stop}}, stop};
   end
 
+  // RELEASE
+
   // Two more reset cycles after the release leave no state unknown at power-on
+  reg [1:0] release_count;
+
   always @(posedge clk_mc) begin
-    if (!rst_sync_n) begin
+    if (stop) begin
       release_count <= 2'd0;
     end else if (release_count != 2'd2) begin
       release_count <= release_count + 2'd1;
@@ -48,7 +53,7 @@ module reset_control (
   end
 
   always @(posedge clk_mc) begin
-    core_reset <= rst_sync_n ? release_count != 2'd2 : drain_done;
+    core_reset <= stop ? quiesce[QUIESCE_CYCLES-1] : release_count != 2'd2;
   end
 
 endmodule
