@@ -1,6 +1,8 @@
 BUILD ?= build
 export BUILD
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include mk/*.mk
 

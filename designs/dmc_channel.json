@@ -13,6 +13,7 @@
     "rtl/channel/command_scheduler.v",
     "rtl/channel/dfi_interface.v",
     "rtl/channel/dmc_channel.v",
+    "rtl/channel/quiesce_delay.v",
     "rtl/channel/read_queue.v",
     "rtl/channel/request_intake.v",
     "rtl/channel/write_data_fifo.v",
@@ -37,12 +38,6 @@
   "bench": {
     "top": "dmc_tb",
     "files": [
-      "rtl/common/clock_gate.v",
-      "rtl/common/clock_mux.v",
-      "rtl/common/regfile_128x64.v",
-      "rtl/common/sram_64x256.v",
-      "rtl/common/sync_bit.v",
-      "rtl/common/sync_reset.v",
       "rtl/top/address_map.v",
       "rtl/top/apb_registers.v",
       "rtl/top/axi_slave_port.v",

@@ -13,6 +13,7 @@
     "rtl/channel/command_scheduler.v",
     "rtl/channel/dfi_interface.v",
     "rtl/channel/dmc_channel.v",
+    "rtl/channel/quiesce_delay.v",
     "rtl/channel/read_queue.v",
     "rtl/channel/request_intake.v",
     "rtl/channel/write_data_fifo.v",

@@ -139,9 +139,10 @@ each of which changed the design. The table keeps the result. Bench runs are nam
      - The top's IR-drop analysis has no load figure for the eight partitions, so it would
        pass a grid that fails once they draw current.
      - serious
-     - The top's sign-off configuration gives ``dmc_channel`` a power figure, an estimate until
-       the partition's workload run measures it, and the analysis must show all eight loads.
-     - The top's sign-off ir check.
+     - The sign-off command counts each copy of a hardened block at its own run's power, the
+       partition's workload run, so the top's analysis carries all eight loads. The top's
+       configuration therefore sets no figure of its own for ``dmc_channel``.
+     - The top's sign-off ir check, not run yet because the top is not routed.
    * - d
      - In the three cycles out of four with no column command ready, a younger miss's PRE is
        the oldest command that may issue, so rows close while queued hits to them remain.
@@ -149,3 +150,13 @@ each of which changed the design. The table keeps the result. Bench runs are nam
      - A registered hit-pending flag per bank blocks an ordinary PRE. Only an entry past the age
        cap or a forced refresh overrides it.
      - ``+test=hazards``, row-hit protection case. ``+test=workload``.
+   * - e
+     - Found by ``+test=workload`` on the first top: each port's return picked the lowest-numbered
+       ready slot and spent four cycles per burst on its ID table, so young bursts whose other
+       lines had not arrived were favoured and port 1 returned no data in a 4,000-cycle window.
+     - moderate
+     - Each port returns whole bursts in AR order from a 32-entry burst queue. The 32-ID table and
+       its limit stay, and links join only the visits of one burst. This changes the plan's
+       per-ID slot links. Returning in AR order is legal AXI4, but a slow burst now delays the
+       data of other IDs on the same port.
+     - ``+test=workload``, ``+test=bursts`` and the per-ID order checks of every run.

@@ -214,14 +214,14 @@ Write queue
 ~~~~~~~~~~~
 
 ``WRITE_QUEUE_DEPTH`` is the sizing parameter: 24 planned, 16 to 32 accepted, always a multiple of
-four, because the queue is banked by bank group and each group holds a quarter of it. Each step
-of four entries moves the partition by about 1,000 cells (an estimate: four entries of about 38
-bits, a larger age matrix and four more address comparators). The first synthesis sets the depth
-that brings the partition nearest 27,000 cells, and ``WR_HIGH`` must not exceed it.
+four, because the queue is banked by bank group and each group holds a quarter of it. The first
+synthesis gave 36,143 cells at 24 entries and 31,851 at 16, so each step of four entries moves
+the partition by about 2,150 cells. We set the depth to 16, the size nearest 27,000 cells, with
+``WR_HIGH`` at most 16.
 
-Note that a stream that stays in one bank group can hold at most ``WRITE_QUEUE_DEPTH`` / 4
-writes, six at the planned depth, which is under the ``WR_HIGH`` reset value of 16. Such writes
-drain only when no read could issue or when they pass the age cap (see `Open points`_).
+A stream that stays in one bank group can hold at most ``WRITE_QUEUE_DEPTH`` / 4 writes, four at
+the chosen depth, which is under the ``WR_HIGH`` reset value of 16. A drain therefore also starts
+when any bank group's part of the queue is full.
 
 Data paths and latencies
 ------------------------
@@ -273,7 +273,7 @@ cycle step
 9, 10 left for arbitration at the buffer bank and the R channel
 ===== ======================================================================
 
-The copy bypasses the reorder-buffer read when its slot heads its ID.
+The copy bypasses the reorder-buffer read when its slot is the first slot of its port's next burst in AR order.
 
 Write-data loop
 ~~~~~~~~~~~~~~~
@@ -610,31 +610,36 @@ partition we count about 8,000 flip-flops at about 1 uW each at 900 MHz (0.47 fF
 about 0.6 fJ of internal energy a cycle and a share of the tree), which is 8 mW, plus about 2 mW
 of logic switching. For the top we count about 11,000 flip-flops (11 mW), about 1,140 spine wires
 of 72 fF switching a quarter of the cycles (9 mW) and 5 mW of other logic. The top's sign-off
-configuration gives ``dmc_channel`` its 10 mW until the partition's own workload run replaces
-it, and the top's IR analysis must show all eight partition loads.
+command counts each copy of ``dmc_channel`` at the power of the partition's own sign-off run,
+so the top's IR analysis carries all eight partition loads without a figure of our own.
 
-Pending figures
----------------
+Measured figures
+----------------
 
-These figures come from the first synthesis and placement. They are pending, and each replaces
-the planned value above when it is measured.
+The figures below replace the planned values above. Each names the run that made it (runs/).
+The partition's come from its routed and extracted layout (run 003) and the sign-off timing run
+(run 005). The top is placed but not yet routed, so its layout figures are still pending.
 
-========================================== ======================= ===========
+========================================== ======================= ===================================
 figure                                     planned                 measured
-========================================== ======================= ===========
-partition cells                            27,000                  pending
-partition cell area                        4,400 um2               pending
-partition outline                          107.03 x 71.28 um       pending
-``WRITE_QUEUE_DEPTH``                      24                      pending
-top cells of its own                       18,000                  pending
-clk_mc insertion and skew                  550 ps, 100 ps          pending
-clk_dfi insertion and skew                 550 ps, 35 ps           pending
-hold buffers and delay cells, per level    under 8% and 10%        pending
-SLVT share                                 under 32%               pending
-partition power                            10 mW (estimate)        pending
-IR drop, top and partition                 within 14 mV and 7 mV   pending
-throughput                                 about 96 GB/s           pending
-========================================== ======================= ===========
+========================================== ======================= ===================================
+partition cells after synthesis            27,000                  33,444 (run 001)
+partition cell area after synthesis        4,400 um2               5,144 um2 (run 001)
+partition core                             107.03 x 71.28 um       114.9 x 76.7 um at 58.4% (run 001)
+partition utilization after routing        under 75%               72% (run 003)
+``WRITE_QUEUE_DEPTH``                      24                      16
+top cells of its own                       18,000                  73,882 (first synthesis after the
+                                                                   return-path change)
+clk_mc insertion inside a partition        300 ps                  231 to 253 ps at SS (run 005)
+clk_mc skew inside a partition             25 ps                   27.9 ps (run 005)
+clk_dfi insertion and skew, partition      550 ps, 80 ps           234 to 242 ps, 11 ps (run 005)
+hold buffers, partition                    under 8% of cell area   1.2% (run 003)
+SLVT share, partition                      under 32%               4.6% (run 003)
+partition setup and hold                   met                     +65.7 ps at SS, +5.3 ps at FF
+                                                                   (run 005)
+throughput, workload run                   115.0 GB/s              43.63 GB/s (testbench, workload)
+top timing, IR drop, clocks across block   as the limits           pending: the top is not routed
+========================================== ======================= ===================================
 
 Open points
 -----------

@@ -2,11 +2,13 @@
 # through global placement with its floorplan and scan checks, equivalence of
 # that netlist with the RTL, and the early constraint checks of every level.
 
-.PHONY: ci ci-function ci-flow ci-equivalence ci-early
+# The partition's flow-ci target ends with the equivalence check of its
+# stitched netlist against the RTL.
+.PHONY: ci ci-function ci-flow ci-early
 
 SIGNOFF_CI = $(BUILD)/signoff-ci
 
-ci: ci-function ci-flow ci-equivalence ci-early
+ci: ci-function ci-flow ci-early
 
 ci-function:
 	signoff run signoff/ersatz_dmc.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ersatz_dmc-function

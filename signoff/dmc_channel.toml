@@ -64,3 +64,9 @@ scheme = "synchroniser"
 from = ["rst_mc_n"]
 modes = ["func"]
 reason = "the clk_mc reset asserts asynchronously and releases through sync_reset"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from a clk_mc branch to a clk_dfi branch"

@@ -8,22 +8,37 @@ buffer. Eight copies of one hardened channel partition (`dmc_channel`) queue the
 read and write hazards, schedule DRAM commands first-ready and oldest-first, and drive one DFI 5
 port each at a 1:2 frequency ratio.
 
+![The routed channel partition](doc/images/dmc_channel.png)
+
+*The channel partition after detailed routing (run 003): DFI pins on the top edge, the top's
+interface on the bottom edge, and the three M6 bands kept free for the top's spine.*
+
 ## Status
 
-No layout exists yet: the RTL, testbench, constraints and flow are being brought up at full
-size. Nothing is signed off.
+Nothing is signed off. The figures below come from commit 8822fd5 and the runs named in
+[runs/](runs/).
+
+- Closed: the RTL of both levels at full size; all twelve testbench runs pass on it in two and
+  four states; the protocol models pass; the partition is routed to GDS with its views, and the
+  sign-off command's timing groups pass on it.
+- Open: the top is placed but not yet routed, and misses timing at placement; the top has 73,882
+  cells of its own against the specification's 36,000; the workload run measures 43.63 GB/s
+  against 115.0; no whole sign-off run has passed at either level. Every miss is listed in
+  [signoff/pending](signoff/pending).
 
 ## Targets
 
 | target | limit | measured |
 |---|---|---|
-| setup and hold, both modes, SS/TT/FF | met | not run |
-| clk_mc insertion / skew | 595 ps / 100 ps | not run |
-| clk_dfi insertion / skew per partition | 714 ps / 80 ps | not run |
-| hold buffers and delay cells, share of cell area | 8% partition, 10% top | not run |
-| SLVT share of cells | 32% | not run |
-| static IR drop per rail | 3% (2% top, 1% partition) | not run |
-| sustained throughput | 115.0 GB/s | not run |
+| partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (run 005) |
+| top setup and hold | met | not routed; open |
+| clk_mc insertion / skew | 595 ps / 100 ps | partition alone: 231 to 253 ps, 27.9 ps (run 005); across the block: open |
+| clk_dfi insertion / skew per partition | 714 ps / 80 ps | 234 to 242 ps, 11 ps from the partition's clock pin (run 005); with the top's tree: open |
+| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.2% (run 003); top: open |
+| SLVT share of cells | 32% | partition 4.6% (run 003); top: open |
+| static IR drop per rail | 3% (2% top, 1% partition) | open |
+| sustained throughput (workload run) | 115.0 GB/s | 43.63 GB/s (testbench, `+test=workload`) |
+| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 73,882 (first synthesis after the return-path change) |
 
 ## Use
 
@@ -31,13 +46,20 @@ The test command, which CI runs:
 
     make ci
 
-Other targets: `make bench` (every testbench run in the simulator), `make model` (the protocol
-models, outside CI), `make place` (both levels through placement), `make signoff` (every level
-from a clean checkout to GDS, then the sign-off command and the project's own checks).
+It runs the sign-off command's lock, design, bench and mutant checks, the partition's flow through
+global placement and scan stitching with its floorplan and scan checks, the equivalence of that
+netlist with the RTL, and the early constraint checks of both levels.
 
-`build/` holds every result and is never committed. The tools that each step uses, with their
-versions, are listed in [tools/README.rst](tools/README.rst). The sign-off command `signoff`,
-installed on the machine, is the project's sign-off: only SIGNOFF PASS counts.
+Other targets: `make bench` (every testbench run in the simulator, four states), `make
+bench-verilator` (the same in Verilator), `make model` (the protocol models, outside CI), `make
+place` (both levels through placement), `make DESIGN=dmc_channel final views` (the partition to
+GDS and its LEF and Liberty), `make own-checks` (the project's own checks), `make signoff`
+(every level from a clean checkout to GDS, then the sign-off command and the own checks).
+
+`build/` holds every result and is never committed. The sign-off command `signoff`, installed
+on the machine, is the project's sign-off: only SIGNOFF PASS counts. The synthesis, layout,
+simulation and equivalence tools and their versions are listed in
+[tools/README.rst](tools/README.rst).
 
 ## Documents
 
@@ -47,4 +69,5 @@ installed on the machine, is the project's sign-off: only SIGNOFF PASS counts.
 - [doc/design_review.rst](doc/design_review.rst): the plan review's findings and their tests
 - [doc/models.rst](doc/models.rst): the protocol models
 - [doc/verification.rst](doc/verification.rst): the test plan
+- [doc/own_checks.rst](doc/own_checks.rst): the project's own checks
 - [runs/](runs/): the run table and the records of runs that decided something
