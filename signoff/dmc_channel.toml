@@ -60,7 +60,7 @@ reason = "chains are swapped in after the floorplan and stitched by location aft
 
 # RESETS
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_mc_n"]
 modes = ["func"]
 reason = "the clk_mc reset asserts asynchronously and releases through sync_reset"

@@ -64,7 +64,7 @@ reason = "chains are swapped in after the floorplan and stitched by location aft
 
 # RESETS AND APB
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_mc_n", "preset_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and release through sync_reset"
