@@ -49,30 +49,29 @@ module axi_slave_port (
   output wire         credit_request,
   output wire         credit_take,
   output wire         fill_request,
+  output wire [1:0]   fill_request_bank,
   output wire         fill_request_half,
+  output wire         fill_request_enable, // the half ends a visit and writes its byte enables
   input  wire         fill_grant,
   output reg          fill_valid,
   output reg  [1:0]   fill_bank,
   output reg          fill_half,
   output reg  [5:0]   fill_line,
-  output reg  [255:0] fill_data,
-  output wire         enable_request,
-  input  wire         enable_grant,
+  output wire [255:0] fill_data,
   output reg          enable_valid,
-  output reg  [1:0]   enable_bank,
-  output reg  [5:0]   enable_line,
-  output reg  [63:0]  enable_data,
+  output wire [63:0]  enable_data,
   output wire         write_request_valid,
   output wire [2:0]   write_request_channel,
+  output wire [7:0]   write_request_select,  // one-hot channel
   output wire [3:0]   write_request_bank,
   output wire [17:0]  write_request_row,
   output wire [4:0]   write_request_column,
   output wire [5:0]   write_request_line,
   output wire         write_request_full,
   input  wire         write_request_grant,
-
   // read visits
   output wire [29:0]  read_line,
+  output wire [7:0]   read_select,       // one-hot channel of read_line
   output wire         read_request_valid,
   output wire         read_first,
   output wire         read_last,
@@ -211,6 +210,9 @@ module axi_slave_port (
 
   // WRITE BURST STATE
 
+  // The burst is walked one beat ahead of the W data. Each beat takes its line and credit
+  // here and waits in the staged register for its data, so that no grant of the write buffer
+  // lies on the path that steps the address.
   reg        wb_active;
   reg [35:0] wb_addr;
   reg [7:0]  wb_left;                // beats after this one
@@ -237,23 +239,17 @@ module axi_slave_port (
   wire half_end    = visit_end || half_change;
   wire visit_start = !in_visit;
 
-  reg [1:0] request_count;
+  reg  staged_valid;
 
-  wire beat_ready = head_valid && wb_active;
-  wire alloc_ok   = !visit_start || (line_ready && credit_ready);
-  wire fifo_ok    = !visit_end || request_count != 2'd2;
-  wire beat_ok    = beat_ready && alloc_ok && fifo_ok;
+  wire alloc_ok = !visit_start || (line_ready && credit_ready);
+  wire advance  = wb_active && (!staged_valid || consume) && alloc_ok;
 
-  assign fill_request      = beat_ok && half_end;
-  assign fill_request_half = wb_addr[5];
-  assign enable_request    = beat_ok && visit_end;
-  assign consume           = beat_ok && (!half_end || fill_grant) && (!visit_end || enable_grant);
-  assign line_take         = consume && visit_start;
-  assign credit_request    = beat_ready && visit_start;
-  assign credit_take       = consume && visit_start;
-  assign write_line        = wb_addr[35:6];
+  assign line_take      = advance && visit_start;
+  assign credit_request = wb_active && visit_start;
+  assign credit_take    = advance && visit_start;
+  assign write_line     = wb_addr[35:6];
 
-  wire wb_finish = consume && last_beat;
+  wire wb_finish = advance && last_beat;
   assign aw_take = aw_full && (!wb_active || wb_finish);
 
   // A WRAP has 2, 4, 8 or 16 beats, so its container less one is the length above the size bits
@@ -270,7 +266,7 @@ module axi_slave_port (
       end else if (wb_finish) begin
         wb_active <= 1'b0;
       end
-      if (consume) begin
+      if (advance) begin
         in_visit <= !visit_end;
         switched <= !visit_end && ((!visit_start && switched) || half_change);
       end
@@ -285,105 +281,224 @@ module axi_slave_port (
       wb_burst <= aw_burst_q;
       wb_wrap  <= aw_wrap;
       wb_id    <= aw_id_q;
-    end else if (consume) begin
+    end else if (advance) begin
       wb_addr[11:0] <= w_next;
       wb_left       <= wb_left - 8'd1;
     end
-    if (consume && visit_start) begin
+    if (advance && visit_start) begin
       visit_line <= line_index;
     end
   end
 
-  // MERGE AND FILL
+  // STAGED BEAT
 
-  // The merge register is also the fill register, so the half it launches is written before
-  // the next beat lands in it
-  wire merge_clk;
+  reg        staged_visit_start;
+  reg        staged_visit_end;
+  reg        staged_half_end;
+  reg        staged_half;
+  reg        staged_last;
+  reg [7:0]  staged_id;
+  reg [5:0]  staged_line;
+  reg [2:0]  staged_channel;
+  reg [3:0]  staged_bank;
+  reg [17:0] staged_row;
+  reg [4:0]  staged_column;
 
-  clock_gate u_merge_gate (
-    .clk      (clk),
-    .enable   (consume),
-    .scan_en  (scan_en),
-    .gated_clk(merge_clk)
-  );
+  always @(posedge clk) begin
+    if (core_reset) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= advance || (staged_valid && !consume);
+    end
+  end
 
+  always @(posedge clk) begin
+    if (advance) begin
+      staged_visit_start <= visit_start;
+      staged_visit_end   <= visit_end;
+      staged_half_end    <= half_end;
+      staged_half        <= wb_addr[5];
+      staged_last        <= last_beat;
+      staged_id          <= wb_id;
+      staged_line        <= visit_start ? line_index : visit_line;
+      staged_channel     <= write_channel;
+      staged_bank        <= write_bank;
+      staged_row         <= write_row;
+      staged_column      <= write_column;
+    end
+  end
+
+  // MERGE ENTRIES
+
+  // Beats of one half line merge into one of two entries. A finished entry waits there for
+  // its write-buffer grant while the next half merges into the other. An entry takes beats
+  // again in the cycle that it is written to the macro, which samples it before they land.
+  reg [1:0]   entry_pending;
+  reg         merge_entry;
+  reg         launch_entry;
+  reg [7:0]   data_entry;            // entry on fill_data, one copy for each 32 bits
+  reg [1:0]   entry_visit_end;
+  reg [1:0]   entry_half;
+  reg [1:0]   entry_bank [0:1];
+  reg [5:0]   entry_line [0:1];
+  reg [63:0]  entry_enables [0:1];
+  reg [45:0]  entry_request [0:1];
+  reg [63:0]  visit_enables;         // enables of the visit's beats so far
+
+  assign consume = staged_valid && head_valid && !entry_pending[merge_entry];
+
+  genvar entry;
   genvar lane;
   generate
-    for (lane = 0; lane < 32; lane = lane + 1) begin : g_merge
-      always @(posedge merge_clk) begin
-        if (head_strobe[lane]) begin
-          fill_data[8*lane +: 8] <= head_data[8*lane +: 8];
+    for (entry = 0; entry < 2; entry = entry + 1) begin : g_fill
+      wire        merge_clk;
+      reg [255:0] data;
+
+      clock_gate u_merge_gate (
+        .clk      (clk),
+        .enable   (consume && merge_entry == entry),
+        .scan_en  (scan_en),
+        .gated_clk(merge_clk)
+      );
+
+      for (lane = 0; lane < 32; lane = lane + 1) begin : g_lane
+        always @(posedge merge_clk) begin
+          if (head_strobe[lane]) begin
+            data[8*lane +: 8] <= head_data[8*lane +: 8];
+          end
         end
       end
     end
   endgenerate
 
-  wire [5:0]  current_line = visit_start ? line_index : visit_line;
-  wire [63:0] placed       = wb_addr[5] ? {head_strobe, 32'd0} : {32'd0, head_strobe};
-  wire [63:0] enables_next = (visit_start ? 64'd0 : enable_data) | placed;
+  wire [63:0] placed       = staged_half ? {head_strobe, 32'd0} : {32'd0, head_strobe};
+  wire [63:0] enables_next = (staged_visit_start ? 64'd0 : visit_enables) | placed;
+  wire [45:0] request_in   = {staged_id, staged_last, &enables_next, staged_line, staged_column,
+                              staged_row, staged_bank, staged_channel};
+
+  wire finish_half = consume && staged_half_end;
+
+  wire request_room;
+
+  wire launch_visit_end = entry_visit_end[launch_entry];
+
+  assign fill_request        = entry_pending[launch_entry] && (!launch_visit_end || request_room);
+  assign fill_request_bank   = entry_bank[launch_entry];
+  assign fill_request_half   = entry_half[launch_entry];
+  assign fill_request_enable = launch_visit_end;
+
+  wire launch = fill_request && fill_grant;
 
   always @(posedge clk) begin
     if (core_reset) begin
-      fill_valid   <= 1'b0;
-      enable_valid <= 1'b0;
+      entry_pending <= 2'd0;
+      merge_entry   <= 1'b0;
+      launch_entry  <= 1'b0;
+      data_entry    <= 8'd0;
+      fill_valid    <= 1'b0;
+      enable_valid  <= 1'b0;
     end else begin
-      fill_valid   <= consume && half_end;
-      enable_valid <= consume && visit_end;
+      entry_pending <= (entry_pending | ({1'b0, finish_half} << merge_entry))
+                     & ~({1'b0, launch} << launch_entry);
+      if (finish_half) begin
+        merge_entry <= !merge_entry;
+      end
+      if (launch) begin
+        launch_entry <= !launch_entry;
+        data_entry   <= {8{launch_entry}};
+      end
+      fill_valid   <= launch;
+      enable_valid <= launch && launch_visit_end;
     end
   end
 
   always @(posedge clk) begin
     if (consume) begin
-      fill_bank   <= write_channel[1:0];
-      fill_half   <= wb_addr[5];
-      fill_line   <= current_line;
-      enable_data <= enables_next;
-      enable_bank <= write_channel[1:0];
-      enable_line <= current_line;
+      visit_enables <= enables_next;
+    end
+    if (finish_half) begin
+      entry_visit_end[merge_entry] <= staged_visit_end;
+      entry_half[merge_entry]      <= staged_half;
+      entry_bank[merge_entry]      <= staged_channel[1:0];
+      entry_line[merge_entry]      <= staged_line;
+    end
+    if (finish_half && staged_visit_end) begin
+      entry_enables[merge_entry] <= enables_next;
+      entry_request[merge_entry] <= request_in;
+    end
+    if (launch) begin
+      fill_bank <= entry_bank[launch_entry];
+      fill_half <= entry_half[launch_entry];
+      fill_line <= entry_line[launch_entry];
     end
   end
 
+  // The choice of entry is spread over eight register copies, since it steers 320 wires that
+  // run to every column
+  genvar part;
+  generate
+    for (part = 0; part < 8; part = part + 1) begin : g_launch
+      assign fill_data[32*part +: 32] = data_entry[part] ? g_fill[1].data[32*part +: 32]
+                                                         : g_fill[0].data[32*part +: 32];
+      assign enable_data[8*part +: 8] = data_entry[part] ? entry_enables[1][8*part +: 8]
+                                                         : entry_enables[0][8*part +: 8];
+    end
+  endgenerate
+
   // WRITE REQUESTS AND B
 
-  reg [45:0] request_entry [0:1];
-  reg        request_read;
-  reg        request_write_pointer;
+  // A visit's request is queued when its last half is granted, so it reaches the channel
+  // after its data and enables are in the write buffer. The queue is a head register and a
+  // spare, so that the arbiter sees no read pointer.
+  reg        request_valid;
+  reg [45:0] request_head;
+  reg [7:0]  request_select;
+  reg        spare_request_valid;
+  reg [45:0] spare_request;
+  reg [7:0]  spare_request_select;
 
-  wire push_request = consume && visit_end;
-  wire [45:0] request_in = {wb_id, last_beat, &enables_next, current_line, write_column,
-                            write_row, write_bank, write_channel};
-  wire [45:0] request_head = request_entry[request_read];
+  wire        push_request  = launch && launch_visit_end;
+  wire [45:0] request_entry = entry_request[launch_entry];
 
-  assign write_request_valid   = request_count != 2'd0;
+  assign request_room = !spare_request_valid;
+
+  assign write_request_valid   = request_valid;
   assign write_request_channel = request_head[2:0];
+  assign write_request_select  = request_select;
   assign write_request_bank    = request_head[6:3];
   assign write_request_row     = request_head[24:7];
   assign write_request_column  = request_head[29:25];
   assign write_request_line    = request_head[35:30];
   assign write_request_full    = request_head[36];
 
-  wire pop_request = write_request_valid && write_request_grant;
+  wire pop_request = request_valid && write_request_grant;
   wire push_b      = pop_request && request_head[37];
+
+  wire head_from_entry    = push_request && (!request_valid || (pop_request && !spare_request_valid));
+  wire head_from_spare    = pop_request && spare_request_valid;
+  wire spare_request_load = push_request && request_valid && !pop_request;
 
   always @(posedge clk) begin
     if (core_reset) begin
-      request_count         <= 2'd0;
-      request_read          <= 1'b0;
-      request_write_pointer <= 1'b0;
+      request_valid       <= 1'b0;
+      spare_request_valid <= 1'b0;
     end else begin
-      request_count <= request_count + {1'b0, push_request} - {1'b0, pop_request};
-      if (pop_request) begin
-        request_read <= !request_read;
-      end
-      if (push_request) begin
-        request_write_pointer <= !request_write_pointer;
-      end
+      request_valid       <= head_from_entry || head_from_spare || (request_valid && !pop_request);
+      spare_request_valid <= spare_request_load || (spare_request_valid && !pop_request);
     end
   end
 
   always @(posedge clk) begin
-    if (push_request) begin
-      request_entry[request_write_pointer] <= request_in;
+    if (head_from_spare) begin
+      request_head   <= spare_request;
+      request_select <= spare_request_select;
+    end else if (head_from_entry) begin
+      request_head   <= request_entry;
+      request_select <= 8'd1 << request_entry[2:0];
+    end
+    if (spare_request_load) begin
+      spare_request        <= request_entry;
+      spare_request_select <= 8'd1 << request_entry[2:0];
     end
   end
 
@@ -433,6 +548,7 @@ module axi_slave_port (
   reg [2:0]  ar_size_q;
   reg [1:0]  ar_burst_q;
   reg [11:0] split_addr;
+  reg [7:0]  split_select;           // one-hot split_addr[8:6], kept apart for its fan-out
   reg [7:0]  split_left;
   reg        split_first;
 
@@ -482,16 +598,19 @@ module axi_slave_port (
       ar_size_q   <= arsize;
       ar_burst_q  <= arburst;
       split_addr  <= araddr[11:0];
+      split_select <= 8'd1 << araddr[8:6];
       split_left  <= arlen;
       split_first <= 1'b1;
     end else if (read_grant) begin
       split_addr  <= split_next;
+      split_select <= 8'd1 << split_next[8:6];
       split_left  <= split_left - visit_beats;
       split_first <= 1'b0;
     end
   end
 
   assign read_line          = {ar_page, split_addr[11:6]};
+  assign read_select        = split_select;
   assign read_request_valid = ar_full && run;
   assign read_first         = split_first;
   assign read_last          = split_last;
@@ -572,21 +691,46 @@ module axi_slave_port (
   // A visit in half A can end as its half B lands; that half is then dropped
   wire late_half = entry_done && return_half && return_entry == rg_entry;
 
-  wire [5:0] lane_end = {1'b0, g_aligned[4:0]} + g_size_bytes[5:0];
+  // The entry and byte lanes of the beat are registered from the next offset, size and
+  // entry, so that a beat is an AND-OR of the four entries and nothing wider
+  reg [3:0]  beat_pick;              // one-hot {entry, half}
+  reg [31:0] beat_lanes;
+  reg [31:0] lanes_next;
+
+  wire [5:0] offset_next     = rg_load ? burst_head[13:8] : beat_taken ? g_next : rg_offset;
+  wire [2:0] size_next       = rg_load ? burst_head[18:16] : rg_size;
+  wire       entry_next      = entry_done ? !rg_entry : rg_entry;
+  wire [6:0] size_bytes_next = 7'd1 << size_next;
+  wire [5:0] aligned_next    = offset_next & ~(size_bytes_next[5:0] - 6'd1);
+  wire [5:0] lane_end_next   = {1'b0, aligned_next[4:0]} + size_bytes_next[5:0];
+
+  integer lane_index;
+
+  always @(*) begin
+    for (lane_index = 0; lane_index < 32; lane_index = lane_index + 1) begin
+      lanes_next[lane_index] = lane_index[5:0] >= {1'b0, offset_next[4:0]} && lane_index[5:0] < lane_end_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      beat_pick  <= 4'b0001;
+      beat_lanes <= 32'd0;
+    end else begin
+      beat_pick  <= 4'b0001 << {entry_next, offset_next[5]};
+      beat_lanes <= lanes_next;
+    end
+  end
 
   reg [255:0] beat_data;
   integer byte_index;
 
-  wire [255:0] beat_source = g_half ? (rg_entry ? g_entry[3].data : g_entry[1].data)
-                                    : (rg_entry ? g_entry[2].data : g_entry[0].data);
+  wire [255:0] beat_source = ({256{beat_pick[0]}} & g_entry[0].data) | ({256{beat_pick[1]}} & g_entry[1].data)
+                           | ({256{beat_pick[2]}} & g_entry[2].data) | ({256{beat_pick[3]}} & g_entry[3].data);
 
   always @(*) begin
     for (byte_index = 0; byte_index < 32; byte_index = byte_index + 1) begin
-      if (byte_index[5:0] >= {1'b0, rg_offset[4:0]} && byte_index[5:0] < lane_end) begin
-        beat_data[8*byte_index +: 8] = beat_source[8*byte_index +: 8];
-      end else begin
-        beat_data[8*byte_index +: 8] = 8'd0;
-      end
+      beat_data[8*byte_index +: 8] = {8{beat_lanes[byte_index]}} & beat_source[8*byte_index +: 8];
     end
   end
 
@@ -654,7 +798,7 @@ module axi_slave_port (
   assign rdata  = out_data;
   assign rid    = out_id;
   assign rresp  = 2'b00;
-  assign rlast  = out_last;
+  assign rlast  = out_last & out_valid;
 
   wire [8:0] start_wrap = ({5'd0, burst_head[22:19]} << burst_head[18:16])
                         | ((9'd1 << burst_head[18:16]) - 9'd1);

@@ -177,16 +177,18 @@ module ersatz_dmc (
 
   // RESETS AND REGISTERS
 
-  wire run;
+  wire request_run;
+  wire buffer_run;
   wire port_run;
   wire core_reset;
 
   reset_control u_reset (
-    .clk_mc    (clk_mc),
-    .rst_mc_n  (rst_mc_n),
-    .run       (run),
-    .port_run  (port_run),
-    .core_reset(core_reset)
+    .clk_mc     (clk_mc),
+    .rst_mc_n   (rst_mc_n),
+    .request_run(request_run),
+    .buffer_run (buffer_run),
+    .port_run   (port_run),
+    .core_reset (core_reset)
   );
 
   wire        cfg_valid;
@@ -268,27 +270,27 @@ module ersatz_dmc (
   wire         credit_request_0;
   wire         credit_take_0;
   wire         fill_request_0;
+  wire [1:0]   fill_request_bank_0;
   wire         fill_request_half_0;
+  wire         fill_request_enable_0;
   wire         fill_grant_0;
   wire         fill_valid_0;
   wire [1:0]   fill_bank_0;
   wire         fill_half_0;
   wire [5:0]   fill_line_0;
   wire [255:0] fill_data_0;
-  wire         enable_request_0;
-  wire         enable_grant_0;
   wire         enable_valid_0;
-  wire [1:0]   enable_bank_0;
-  wire [5:0]   enable_line_0;
   wire [63:0]  enable_data_0;
   wire         write_request_valid_0;
   wire [2:0]   write_request_channel_0;
+  wire [7:0]   write_request_select_0;
   wire [3:0]   write_request_bank_0;
   wire [17:0]  write_request_row_0;
   wire [4:0]   write_request_column_0;
   wire [5:0]   write_request_line_0;
   wire         write_request_full_0;
   wire         write_request_grant_0;
+  wire [7:0]   read_select_0;
   wire         read_request_valid_0;
   wire         read_first_0;
   wire         read_last_0;
@@ -318,27 +320,27 @@ module ersatz_dmc (
   wire         credit_request_1;
   wire         credit_take_1;
   wire         fill_request_1;
+  wire [1:0]   fill_request_bank_1;
   wire         fill_request_half_1;
+  wire         fill_request_enable_1;
   wire         fill_grant_1;
   wire         fill_valid_1;
   wire [1:0]   fill_bank_1;
   wire         fill_half_1;
   wire [5:0]   fill_line_1;
   wire [255:0] fill_data_1;
-  wire         enable_request_1;
-  wire         enable_grant_1;
   wire         enable_valid_1;
-  wire [1:0]   enable_bank_1;
-  wire [5:0]   enable_line_1;
   wire [63:0]  enable_data_1;
   wire         write_request_valid_1;
   wire [2:0]   write_request_channel_1;
+  wire [7:0]   write_request_select_1;
   wire [3:0]   write_request_bank_1;
   wire [17:0]  write_request_row_1;
   wire [4:0]   write_request_column_1;
   wire [5:0]   write_request_line_1;
   wire         write_request_full_1;
   wire         write_request_grant_1;
+  wire [7:0]   read_select_1;
   wire         read_request_valid_1;
   wire         read_first_1;
   wire         read_last_1;
@@ -364,7 +366,7 @@ module ersatz_dmc (
   axi_slave_port u_axi0 (
     .clk                  (clk_mc),
     .core_reset           (core_reset),
-    .run                  (run),
+    .run                  (request_run),
     .port_run             (port_run),
     .scan_en              (scan_en),
     .awid    (axi0_awid),
@@ -408,21 +410,20 @@ module ersatz_dmc (
     .credit_request       (credit_request_0),
     .credit_take          (credit_take_0),
     .fill_request         (fill_request_0),
+    .fill_request_bank    (fill_request_bank_0),
     .fill_request_half    (fill_request_half_0),
+    .fill_request_enable  (fill_request_enable_0),
     .fill_grant           (fill_grant_0),
     .fill_valid           (fill_valid_0),
     .fill_bank            (fill_bank_0),
     .fill_half            (fill_half_0),
     .fill_line            (fill_line_0),
     .fill_data            (fill_data_0),
-    .enable_request       (enable_request_0),
-    .enable_grant         (enable_grant_0),
     .enable_valid         (enable_valid_0),
-    .enable_bank          (enable_bank_0),
-    .enable_line          (enable_line_0),
     .enable_data          (enable_data_0),
     .write_request_valid  (write_request_valid_0),
     .write_request_channel(write_request_channel_0),
+    .write_request_select (write_request_select_0),
     .write_request_bank   (write_request_bank_0),
     .write_request_row    (write_request_row_0),
     .write_request_column (write_request_column_0),
@@ -430,6 +431,7 @@ module ersatz_dmc (
     .write_request_full   (write_request_full_0),
     .write_request_grant  (write_request_grant_0),
     .read_line            (read_line_0),
+    .read_select          (read_select_0),
     .read_request_valid   (read_request_valid_0),
     .read_first           (read_first_0),
     .read_last            (read_last_0),
@@ -456,7 +458,7 @@ module ersatz_dmc (
   axi_slave_port u_axi1 (
     .clk                  (clk_mc),
     .core_reset           (core_reset),
-    .run                  (run),
+    .run                  (request_run),
     .port_run             (port_run),
     .scan_en              (scan_en),
     .awid    (axi1_awid),
@@ -500,21 +502,20 @@ module ersatz_dmc (
     .credit_request       (credit_request_1),
     .credit_take          (credit_take_1),
     .fill_request         (fill_request_1),
+    .fill_request_bank    (fill_request_bank_1),
     .fill_request_half    (fill_request_half_1),
+    .fill_request_enable  (fill_request_enable_1),
     .fill_grant           (fill_grant_1),
     .fill_valid           (fill_valid_1),
     .fill_bank            (fill_bank_1),
     .fill_half            (fill_half_1),
     .fill_line            (fill_line_1),
     .fill_data            (fill_data_1),
-    .enable_request       (enable_request_1),
-    .enable_grant         (enable_grant_1),
     .enable_valid         (enable_valid_1),
-    .enable_bank          (enable_bank_1),
-    .enable_line          (enable_line_1),
     .enable_data          (enable_data_1),
     .write_request_valid  (write_request_valid_1),
     .write_request_channel(write_request_channel_1),
+    .write_request_select (write_request_select_1),
     .write_request_bank   (write_request_bank_1),
     .write_request_row    (write_request_row_1),
     .write_request_column (write_request_column_1),
@@ -522,6 +523,7 @@ module ersatz_dmc (
     .write_request_full   (write_request_full_1),
     .write_request_grant  (write_request_grant_1),
     .read_line            (read_line_1),
+    .read_select          (read_select_1),
     .read_request_valid   (read_request_valid_1),
     .read_first           (read_first_1),
     .read_last            (read_last_1),
@@ -565,9 +567,9 @@ module ersatz_dmc (
   request_arbiter u_arb (
     .clk             (clk_mc),
     .core_reset      (core_reset),
-    .run             (run),
+    .run             (request_run),
     .write_valid_0   (write_request_valid_0),
-    .write_channel_0 (write_request_channel_0),
+    .write_select_0  (write_request_select_0),
     .write_bank_0    (write_request_bank_0),
     .write_row_0     (write_request_row_0),
     .write_column_0  (write_request_column_0),
@@ -576,14 +578,14 @@ module ersatz_dmc (
     .write_grant_0   (write_request_grant_0),
     .read_valid_0    (read_request_valid_0),
     .read_ready_0    (read_ready_0),
-    .read_channel_0  (map_channel[5:3]),
+    .read_select_0   (read_select_0),
     .read_bank_0     (map_bank[7:4]),
     .read_row_0      (map_row[35:18]),
     .read_column_0   (map_column[9:5]),
     .read_slot_0     (read_slot_0),
     .read_grant_0    (read_grant_0),
     .write_valid_1   (write_request_valid_1),
-    .write_channel_1 (write_request_channel_1),
+    .write_select_1  (write_request_select_1),
     .write_bank_1    (write_request_bank_1),
     .write_row_1     (write_request_row_1),
     .write_column_1  (write_request_column_1),
@@ -592,7 +594,7 @@ module ersatz_dmc (
     .write_grant_1   (write_request_grant_1),
     .read_valid_1    (read_request_valid_1),
     .read_ready_1    (read_ready_1),
-    .read_channel_1  (map_channel[11:9]),
+    .read_select_1   (read_select_1),
     .read_bank_1     (map_bank[15:12]),
     .read_row_1      (map_row[71:54]),
     .read_column_1   (map_column[19:15]),
@@ -639,7 +641,7 @@ module ersatz_dmc (
   write_buffer u_wbuf (
     .clk                  (clk_mc),
     .core_reset           (core_reset),
-    .run                  (run),
+    .run                  (buffer_run),
     .scan_en              (scan_en),
     .fetch_valid          (fetch_valid),
     .fetch_line           (fetch_line),
@@ -659,12 +661,14 @@ module ersatz_dmc (
     .line_index_1         (line_index_1),
     .line_take_1          (line_take_1),
     .fill_request_0       (fill_request_0),
-    .fill_request_bank_0  (map_channel[1:0]),
+    .fill_request_bank_0  (fill_request_bank_0),
     .fill_request_half_0  (fill_request_half_0),
+    .fill_request_enable_0(fill_request_enable_0),
     .fill_grant_0         (fill_grant_0),
     .fill_request_1       (fill_request_1),
-    .fill_request_bank_1  (map_channel[7:6]),
+    .fill_request_bank_1  (fill_request_bank_1),
     .fill_request_half_1  (fill_request_half_1),
+    .fill_request_enable_1(fill_request_enable_1),
     .fill_grant_1         (fill_grant_1),
     .fill_valid_0         (fill_valid_0),
     .fill_bank_0          (fill_bank_0),
@@ -676,19 +680,9 @@ module ersatz_dmc (
     .fill_half_1          (fill_half_1),
     .fill_line_1          (fill_line_1),
     .fill_data_1          (fill_data_1),
-    .enable_request_0     (enable_request_0),
-    .enable_request_file_0(map_channel[1]),
-    .enable_grant_0       (enable_grant_0),
-    .enable_request_1     (enable_request_1),
-    .enable_request_file_1(map_channel[7]),
-    .enable_grant_1       (enable_grant_1),
     .enable_valid_0       (enable_valid_0),
-    .enable_bank_0        (enable_bank_0),
-    .enable_line_0        (enable_line_0),
     .enable_data_0        (enable_data_0),
     .enable_valid_1       (enable_valid_1),
-    .enable_bank_1        (enable_bank_1),
-    .enable_line_1        (enable_line_1),
     .enable_data_1        (enable_data_1),
     .copy_count           (copy_count),
     .copy_go              (copy_go),
@@ -707,11 +701,12 @@ module ersatz_dmc (
   reorder_buffer u_rob (
     .clk            (clk_mc),
     .core_reset     (core_reset),
-    .run            (run),
+    .run            (buffer_run),
     .scan_en        (scan_en),
     .accept_valid_0 (axi0_arvalid && axi0_arready),
     .accept_id_0    (axi0_arid),
     .read_bank_0    (map_channel[4:3]),
+    .read_select_0  (read_select_0),
     .read_first_0   (read_first_0),
     .read_last_0    (read_last_0),
     .read_id_0      (read_id_0),
@@ -726,6 +721,7 @@ module ersatz_dmc (
     .accept_valid_1 (axi1_arvalid && axi1_arready),
     .accept_id_1    (axi1_arid),
     .read_bank_1    (map_channel[10:9]),
+    .read_select_1  (read_select_1),
     .read_first_1   (read_first_1),
     .read_last_1    (read_last_1),
     .read_id_1      (read_id_1),

@@ -5,9 +5,9 @@ module free_list (
   input  wire        take_0,           // port 0 uses its held entry
   input  wire        take_1,
   input  wire [63:0] freed,
-  output reg         ready_0,
+  output wire        ready_0,          // low in the cycle after a take
   output reg  [5:0]  index_0,
-  output reg         ready_1,
+  output wire        ready_1,
   output reg  [5:0]  index_1
 );
 
@@ -59,13 +59,21 @@ module free_list (
     end
   end
 
-  // The held entries are chosen from the registered list, so a take only selects a refill.
-  // When both ports want the last free entry they take turns, or a port that keeps taking
-  // would starve the other.
+  // The held entries are chosen from the registered list, and a take is registered before it
+  // selects a refill, so that the grant that takes an entry ends here. The port sees no entry
+  // in the cycle after its take, while the refill is chosen. When both ports want the last free
+  // entry they take turns, or a port that keeps taking would starve the other.
+  reg held_0;
+  reg held_1;
+  reg took_0;
+  reg took_1;
   reg turn;
 
-  wire want_0   = take_0 || !ready_0;
-  wire want_1   = take_1 || !ready_1;
+  assign ready_0 = held_0 && !took_0;
+  assign ready_1 = held_1 && !took_1;
+
+  wire want_0   = took_0 || !held_0;
+  wire want_1   = took_1 || !held_1;
   wire contest  = want_0 && want_1 && any && !two;
   wire refill_0 = want_0 && any && !(contest && turn);
   wire refill_1 = want_1 && (refill_0 ? two : any);
@@ -74,15 +82,19 @@ module free_list (
 
   always @(posedge clk) begin
     if (core_reset) begin
-      free    <= {64{1'b1}};
-      ready_0 <= 1'b0;
-      ready_1 <= 1'b0;
-      turn    <= 1'b0;
+      free   <= {64{1'b1}};
+      held_0 <= 1'b0;
+      held_1 <= 1'b0;
+      took_0 <= 1'b0;
+      took_1 <= 1'b0;
+      turn   <= 1'b0;
     end else begin
-      free    <= (free & ~held) | freed;
-      turn    <= turn ^ contest;
-      ready_0 <= refill_0 || (ready_0 && !take_0);
-      ready_1 <= refill_1 || (ready_1 && !take_1);
+      free   <= (free & ~held) | freed;
+      turn   <= turn ^ contest;
+      held_0 <= refill_0 || (held_0 && !took_0);
+      held_1 <= refill_1 || (held_1 && !took_1);
+      took_0 <= take_0;
+      took_1 <= take_1;
     end
   end
 

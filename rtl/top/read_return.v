@@ -175,7 +175,18 @@ module read_return (
 
   assign head_slot = burst_first[8*queue_head +: 8];
 
-  wire head_ready = head_valid && ready[head_slot];
+  // The head's first slot is looked up a cycle ahead, since its 256-way choice is too slow for
+  // the state update. The lookup that moves the head clears the flag, and the written bits of
+  // an allocated slot only rise, so a flag a cycle old never starts a burst that is not ready.
+  reg head_ready;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      head_ready <= 1'b0;
+    end else begin
+      head_ready <= !lookup && head_valid && ready[head_slot];
+    end
+  end
 
   assign can_bypass = state == IDLE && head_valid && entries_free != 2'd0 && !launched_last;
 

@@ -8,6 +8,7 @@ module reorder_buffer (
   input  wire          accept_valid_0,   // AR handshake of the port
   input  wire [7:0]    accept_id_0,
   input  wire [1:0]    read_bank_0,
+  input  wire [7:0]    read_select_0,    // one-hot channel of the visit
   input  wire          read_first_0,
   input  wire          read_last_0,
   input  wire [7:0]    read_id_0,
@@ -22,6 +23,7 @@ module reorder_buffer (
   input  wire          accept_valid_1,   // AR handshake of the port
   input  wire [7:0]    accept_id_1,
   input  wire [1:0]    read_bank_1,
+  input  wire [7:0]    read_select_1,
   input  wire          read_first_1,
   input  wire          read_last_1,
   input  wire [7:0]    read_id_1,
@@ -78,10 +80,27 @@ module reorder_buffer (
   wire [23:0] slot_low;
   wire [23:0] slot_high;
 
-  assign read_slot_0  = slot_low[6*read_bank_0 +: 6];
-  assign read_slot_1  = slot_high[6*read_bank_1 +: 6];
-  assign read_ready_0 = slot_ready_low[read_bank_0] && id_ready_0;
-  assign read_ready_1 = slot_ready_high[read_bank_1] && id_ready_1;
+  // Bank k serves channels k and k+4
+  wire [3:0] bank_select_0 = read_select_0[3:0] | read_select_0[7:4];
+  wire [3:0] bank_select_1 = read_select_1[3:0] | read_select_1[7:4];
+
+  reg [5:0] slot_0;
+  reg [5:0] slot_1;
+  integer   select_index;
+
+  always @(*) begin
+    slot_0 = 6'd0;
+    slot_1 = 6'd0;
+    for (select_index = 0; select_index < 4; select_index = select_index + 1) begin
+      slot_0 = slot_0 | ({6{bank_select_0[select_index]}} & slot_low[6*select_index +: 6]);
+      slot_1 = slot_1 | ({6{bank_select_1[select_index]}} & slot_high[6*select_index +: 6]);
+    end
+  end
+
+  assign read_slot_0  = slot_0;
+  assign read_slot_1  = slot_1;
+  assign read_ready_0 = (slot_ready_low & bank_select_0) != 4'd0 && id_ready_0;
+  assign read_ready_1 = (slot_ready_high & bank_select_1) != 4'd0 && id_ready_1;
 
   wire [7:0] alloc_slot_0 = {read_bank_0, read_slot_0};
   wire [7:0] alloc_slot_1 = {read_bank_1, read_slot_1};
@@ -104,8 +123,8 @@ module reorder_buffer (
       free_list u_free (
         .clk       (clk),
         .core_reset(core_reset),
-        .take_0    (read_grant_0 && read_bank_0 == bank),
-        .take_1    (read_grant_1 && read_bank_1 == bank),
+        .take_0    (read_grant_0 && bank_select_0[bank]),
+        .take_1    (read_grant_1 && bank_select_1[bank]),
         .freed     (freed[64*bank +: 64]),
         .ready_0   (slot_ready_low[bank]),
         .index_0   (slot_low[6*bank +: 6]),
@@ -309,8 +328,6 @@ module reorder_buffer (
   reg [3:0] read_launch_port;
   reg [3:0] notice_valid;
   reg [5:0] notice_slot [0:3];
-  reg [3:0] notice_bypass;
-  reg [3:0] notice_port;
   reg [3:0] copy_a_now;
 
   // A bank starts a read or a copy write at most every other cycle
@@ -323,11 +340,14 @@ module reorder_buffer (
   wire [3:0] bypass_0;
   wire [3:0] bypass_1;
 
+  // A copy is offered to the ports in the cycle after its start, from the notice registers,
+  // so that the choice does not wait for the write buffer's copy scheduling. Its data still
+  // reaches the bus with the copy's writes, as half_a_due is set straight from the bypass.
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bypass
-      wire [7:0] slot = {bank[1:0], copy_slot[6*bank +: 6]};
-      assign bypass_0[bank] = copy_go[bank] && can_bypass_0 && head_slot_0 == slot;
-      assign bypass_1[bank] = copy_go[bank] && can_bypass_1 && head_slot_1 == slot;
+      wire [7:0] slot = {bank[1:0], notice_slot[bank]};
+      assign bypass_0[bank] = notice_valid[bank] && can_bypass_0 && head_slot_0 == slot;
+      assign bypass_1[bank] = notice_valid[bank] && can_bypass_1 && head_slot_1 == slot;
     end
   endgenerate
 
@@ -337,18 +357,16 @@ module reorder_buffer (
 
   always @(posedge clk) begin
     if (core_reset) begin
-      read_launch   <= 4'd0;
-      notice_valid  <= 4'd0;
-      notice_bypass <= 4'd0;
-      copy_a_now    <= 4'd0;
+      read_launch  <= 4'd0;
+      notice_valid <= 4'd0;
+      copy_a_now   <= 4'd0;
     end else begin
       for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin
         read_launch[bank_index] <= (grant_0 && want_slot_0[7:6] == bank_index[1:0])
                                 || (grant_1 && want_slot_1[7:6] == bank_index[1:0]);
       end
-      notice_valid  <= copy_go;
-      notice_bypass <= bypass_0 | bypass_1;
-      copy_a_now    <= notice_valid;
+      notice_valid <= copy_go;
+      copy_a_now   <= notice_valid;
     end
   end
 
@@ -363,7 +381,6 @@ module reorder_buffer (
       end
       if (copy_go[bank_index]) begin
         notice_slot[bank_index] <= copy_slot[6*bank_index +: 6];
-        notice_port[bank_index] <= bypass_1[bank_index];
       end
     end
   end
@@ -383,24 +400,46 @@ module reorder_buffer (
       half_a_due <= 2'd0;
       half_b_due <= 2'd0;
     end else begin
-      launched   <= {grant_1 || bypass_take_1, grant_0 || bypass_take_0};
-      half_a_due <= launched;
+      launched   <= {grant_1, grant_0};
+      half_a_due <= launched | {bypass_take_1, bypass_take_0};
       half_b_due <= half_a_due;
     end
   end
 
   always @(posedge clk) begin
     launched_entry <= {entry_1, entry_0};
-    half_a_entry   <= launched_entry;
+    half_a_entry   <= {bypass_take_1 ? entry_1 : launched_entry[1], bypass_take_0 ? entry_0 : launched_entry[0]};
     half_b_entry   <= half_a_entry;
   end
 
-  assign return_write_0 = half_a_due[0] || half_b_due[0];
-  assign return_half_0  = half_b_due[0];
-  assign return_entry_0 = half_b_due[0] ? half_b_entry[0] : half_a_entry[0];
-  assign return_write_1 = half_a_due[1] || half_b_due[1];
-  assign return_half_1  = half_b_due[1];
-  assign return_entry_1 = half_b_due[1] ? half_b_entry[1] : half_a_entry[1];
+  // Each half lands in a return register between the band and the ports, a cycle after it
+  // leaves its bank, so that no path runs from a macro in the far column to a port
+  reg [1:0] landing;
+  reg [1:0] landing_half;
+  reg [1:0] landing_entry;
+
+  wire [1:0] half_due = half_a_due | half_b_due;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      landing <= 2'd0;
+    end else begin
+      landing <= half_due;
+    end
+  end
+
+  always @(posedge clk) begin
+    landing_half  <= half_b_due;
+    landing_entry <= {half_b_due[1] ? half_b_entry[1] : half_a_entry[1],
+                      half_b_due[0] ? half_b_entry[0] : half_a_entry[0]};
+  end
+
+  assign return_write_0 = landing[0];
+  assign return_half_0  = landing_half[0];
+  assign return_entry_0 = landing_entry[0];
+  assign return_write_1 = landing[1];
+  assign return_half_1  = landing_half[1];
+  assign return_entry_1 = landing_entry[1];
 
   // BANKS
 
@@ -427,8 +466,8 @@ module reorder_buffer (
         .read_port       (read_launch_port[bank]),
         .copy_valid      (notice_valid[bank]),
         .copy_slot       (notice_slot[bank]),
-        .copy_bypass     (notice_bypass[bank]),
-        .copy_port       (notice_port[bank]),
+        .copy_bypass     (bypass_0[bank] || bypass_1[bank]),
+        .copy_port       (bypass_1[bank]),
         .copy_half_a     (copy_half_a[256*bank +: 256]),
         .copy_half_b     (copy_half_b[256*bank +: 256]),
         .bus_0           (bus_0[256*bank +: 256]),
@@ -441,7 +480,34 @@ module reorder_buffer (
     end
   endgenerate
 
-  assign return_data_0 = bus_0[255:0] | bus_0[511:256] | bus_0[767:512] | bus_0[1023:768];
-  assign return_data_1 = bus_1[255:0] | bus_1[511:256] | bus_1[767:512] | bus_1[1023:768];
+  wire landing_clk_0;
+  wire landing_clk_1;
+  reg  [255:0] landing_data_0;
+  reg  [255:0] landing_data_1;
+
+  clock_gate u_landing_gate_0 (
+    .clk      (clk),
+    .enable   (half_due[0]),
+    .scan_en  (scan_en),
+    .gated_clk(landing_clk_0)
+  );
+
+  clock_gate u_landing_gate_1 (
+    .clk      (clk),
+    .enable   (half_due[1]),
+    .scan_en  (scan_en),
+    .gated_clk(landing_clk_1)
+  );
+
+  always @(posedge landing_clk_0) begin
+    landing_data_0 <= bus_0[255:0] | bus_0[511:256] | bus_0[767:512] | bus_0[1023:768];
+  end
+
+  always @(posedge landing_clk_1) begin
+    landing_data_1 <= bus_1[255:0] | bus_1[511:256] | bus_1[767:512] | bus_1[1023:768];
+  end
+
+  assign return_data_0 = landing_data_0;
+  assign return_data_1 = landing_data_1;
 
 endmodule

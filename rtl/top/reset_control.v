@@ -2,7 +2,8 @@
 module reset_control (
   input  wire clk_mc,
   input  wire rst_mc_n,
-  output wire run,                 // low from the assertion of rst_mc_n
+  output wire request_run,         // low from the assertion of rst_mc_n, for the request arbitration
+  output wire buffer_run,          // the same, for the buffer banks
   output wire port_run,            // the same, only for the AXI ready and valid outputs
   output reg  core_reset           // synchronous reset of the top's clk_mc logic
 );
@@ -17,13 +18,25 @@ module reset_control (
     .rst_out_n(rst_sync_n)
   );
 
-  assign run = rst_sync_n;
-
   // A second synchronizer drives only the AXI output gating, so its net stays short
   sync_reset u_port_sync (
     .clk      (clk_mc),
     .rst_in_n (rst_mc_n),
     .rst_out_n(port_run)
+  );
+
+  // The requests and the buffer banks get synchronizers of their own as well. Each is placed
+  // beside its logic, so the gating is not a net across the die on the grant paths.
+  sync_reset u_request_sync (
+    .clk      (clk_mc),
+    .rst_in_n (rst_mc_n),
+    .rst_out_n(request_run)
+  );
+
+  sync_reset u_buffer_sync (
+    .clk      (clk_mc),
+    .rst_in_n (rst_mc_n),
+    .rst_out_n(buffer_run)
   );
 
   // QUIESCE DELAY

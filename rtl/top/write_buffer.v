@@ -27,10 +27,12 @@ module write_buffer (
   input  wire          fill_request_0,
   input  wire [1:0]    fill_request_bank_0,
   input  wire          fill_request_half_0,
+  input  wire          fill_request_enable_0,   // also writes the line's byte enables
   output wire          fill_grant_0,
   input  wire          fill_request_1,
   input  wire [1:0]    fill_request_bank_1,
   input  wire          fill_request_half_1,
+  input  wire          fill_request_enable_1,
   output wire          fill_grant_1,
   input  wire          fill_valid_0,
   input  wire [1:0]    fill_bank_0,
@@ -42,20 +44,9 @@ module write_buffer (
   input  wire          fill_half_1,
   input  wire [5:0]    fill_line_1,
   input  wire [255:0]  fill_data_1,
-
-  input  wire          enable_request_0,
-  input  wire          enable_request_file_0,   // byte-enable file: bank bit 1
-  output wire          enable_grant_0,
-  input  wire          enable_request_1,
-  input  wire          enable_request_file_1,
-  output wire          enable_grant_1,
-  input  wire          enable_valid_0,
-  input  wire [1:0]    enable_bank_0,
-  input  wire [5:0]    enable_line_0,
+  input  wire          enable_valid_0,          // with the fill of the same port and line
   input  wire [63:0]   enable_data_0,
   input  wire          enable_valid_1,
-  input  wire [1:0]    enable_bank_1,
-  input  wire [5:0]    enable_line_1,
   input  wire [63:0]   enable_data_1,
 
   output wire [23:0]   copy_count,
@@ -326,19 +317,18 @@ module write_buffer (
     end
   end
 
-  // FILL AND ENABLE GRANTS
+  // FILL GRANTS
 
+  // Port 0 goes first on a macro half and on a byte-enable file
   wire free_0 = fill_request_half_0 ? !busy_b[fill_request_bank_0] : !busy_a[fill_request_bank_0];
   wire free_1 = fill_request_half_1 ? !busy_b[fill_request_bank_1] : !busy_a[fill_request_bank_1];
 
-  assign fill_grant_0 = fill_request_0 && free_0;
-  assign fill_grant_1 = fill_request_1 && free_1
-                     && !(fill_grant_0 && fill_request_bank_0 == fill_request_bank_1
-                          && fill_request_half_0 == fill_request_half_1);
+  wire same_half = fill_request_bank_0 == fill_request_bank_1 && fill_request_half_0 == fill_request_half_1;
+  wire same_file = fill_request_enable_0 && fill_request_enable_1
+                && fill_request_bank_0[1] == fill_request_bank_1[1];
 
-  assign enable_grant_0 = enable_request_0;
-  assign enable_grant_1 = enable_request_1
-                       && !(enable_request_0 && enable_request_file_0 == enable_request_file_1);
+  assign fill_grant_0 = fill_request_0 && free_0;
+  assign fill_grant_1 = fill_request_1 && free_1 && !(fill_grant_0 && (same_half || same_file));
 
   // FREE LISTS
 
@@ -381,8 +371,8 @@ module write_buffer (
     for (bank = 0; bank < 2; bank = bank + 1) begin : g_enables
       wire even_fetch = op_valid[2*bank] && op_fetch[2*bank];
       wire odd_fetch  = op_valid[2*bank+1] && op_fetch[2*bank+1];
-      wire write_0    = enable_valid_0 && enable_bank_0[1] == bank;
-      wire write_1    = enable_valid_1 && enable_bank_1[1] == bank;
+      wire write_0    = enable_valid_0 && fill_bank_0[1] == bank;
+      wire write_1    = enable_valid_1 && fill_bank_1[1] == bank;
 
       regfile_128x64 u_enables (
         .clk          (clk),
@@ -390,7 +380,7 @@ module write_buffer (
         .read_address (odd_fetch ? {1'b1, op_line[2*bank+1]} : {1'b0, op_line[2*bank]}),
         .read_data    (enables[64*bank +: 64]),
         .write_enable (write_0 || write_1),
-        .write_address(write_0 ? {enable_bank_0[0], enable_line_0} : {enable_bank_1[0], enable_line_1}),
+        .write_address(write_0 ? {fill_bank_0[0], fill_line_0} : {fill_bank_1[0], fill_line_1}),
         .write_data   (write_0 ? enable_data_0 : enable_data_1)
       );
     end
