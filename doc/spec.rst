@@ -269,9 +269,13 @@ cycle step
 5     write-buffer bank read (estimate: 218 ps macro access)
 6     line registered, written to the slot and offered to the return path
 7     across the spine to the port, one hop
-8     first R beat valid
-9, 10 left for arbitration at the buffer bank and the R channel
+8     return register between the band and the port
+9     first R beat valid
+10    left for arbitration at the buffer bank and the R channel
 ===== ======================================================================
+
+The return register of cycle 8 was added to shorten the top's placed paths (run 007), so the
+measured copy latency is 9 cycles in every channel (``+test=copy_latency``).
 
 The copy bypasses the reorder-buffer read when its slot is the first slot of its port's next burst in AR order.
 
@@ -411,7 +415,9 @@ The top is about 510 by 265 um:
 * band: a write-buffer macro row and a reorder-buffer macro row, 2 x 46.8 um, with 3.0 um between
 
 The channels between partitions are 10 um, within the specification's 12 um. The 45-um west
-strip holds the AXI and APB ports and their logic.
+strip holds the AXI and APB ports and their logic. The first placement of the top (79,000 cells
+of its own against the planned 18,000) needed a 70-um strip, and the die grew to 569.8 x 277.6
+um (flow/ersatz_dmc/config.mk). The arrangement is unchanged.
 
 The band is divided into four columns, one under each pair of partitions on a pitch of
 117.03 um. Column k holds write-buffer bank k above reorder-buffer bank k. The two

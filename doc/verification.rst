@@ -219,6 +219,33 @@ Not checked
   and the top's read credit count. The bench cannot see them, so a sweep passes on the AXI
   outcome alone.
 
+Results
+-------
+
+On commit d10e881 all twelve runs pass in Verilator and in the four-state simulator. The
+workload run measures 43.21 GB/s. The sign-off command's bench and mutant checks passed on the
+top at commit 48a6c53 (bench 16 of 16 items, mutants 2 of 2, 43.63 GB/s), and coverage passed
+at 90% of lines and branches.
+
+Nine mutants survived that draw, within the command's bars. Each still needs a better test, and
+none has one yet:
+
+================================================ ===============================================
+place                                            change
+================================================ ===============================================
+request_intake.v:135 (u_channel7.u_intake)       bit 3 of the request column inverted in the
+                                                 read-queue address compare
+age_matrix.v:35 (u_channel4.u_age)               one age bit stuck at 0
+request_arbiter.v:101 (u_arb)                    a copy-window bit stuck at 1
+sync_reset.v:11 (u_channel2.u_clkdiv.u_dfi_sync) the clk_dfi reset synchronizer's output stuck
+                                                 at 1
+free_list.v:76 (u_rob free list 0)               the reset value of the port turn inverted
+read_queue.v:163 (u_channel4.u_rdq)              the age tick stuck at 1
+write_queue.v:148 (u_channel7.u_wrq)             the wait-entry compare inverted
+request_intake.v:199 (u_channel5.u_intake)       a bank-group select stuck at 1
+write_queue.v:131 (u_channel4.u_wrq)             one bit of an entry's age inverted
+================================================ ===============================================
+
 Running
 -------
 
