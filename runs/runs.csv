@@ -5,3 +5,4 @@ run,level,stage reached,WNS setup SS (ps),TNS (ps),worst hold (ps),overflow,DRC 
 004,dmc_channel,sign-off timing groups,+91.3,0,+3.7 (FF),,,6357,exceptions clocks and sdc failed; build of the second RTL version
 005,dmc_channel,sign-off timing groups,+65.7,0,+5.3 (FF),0,0,6341,all eight timing groups pass; build of run 003
 006,dmc_channel,whole sign-off run,+65.7,0,+5.3,0,0 judged,6341,22 checks passed; mutants rtl structure crossings record failed on configuration faults
+008,dmc_channel,whole sign-off run,+65.7,0,+5.3,0,0 judged,6341,25 checks passed; mutants 16 of 30 and 13 of 20; IR 0.36%
