@@ -11,6 +11,15 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Only for a design that sets a number of passes. The top is synthesized
+# without the partitions' timing models, so its paths to and from them are
+# sized here, before legalization.
+set repair_passes [expr {[info exists ::env(SETUP_REPAIR_PASSES)] ? $::env(SETUP_REPAIR_PASSES) : 0}]
+if {$repair_passes > 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_REPAIR_MARGIN) -max_passes $repair_passes
+}
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

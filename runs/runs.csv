@@ -6,3 +6,4 @@ run,level,stage reached,WNS setup SS (ps),TNS (ps),worst hold (ps),overflow,DRC 
 005,dmc_channel,sign-off timing groups,+65.7,0,+5.3 (FF),0,0,6341,all eight timing groups pass; build of run 003
 006,dmc_channel,whole sign-off run,+65.7,0,+5.3,0,0 judged,6341,22 checks passed; mutants rtl structure crossings record failed on configuration faults
 008,dmc_channel,whole sign-off run,+65.7,0,+5.3,0,0 judged,6341,25 checks passed; mutants 16 of 30 and 13 of 20; IR 0.36%
+007,ersatz_dmc,detailed placement,-142.7,-2735,,,,117060,ideal clocks; setup repair added; synthesis period 1303 ps (was 1717); 40 of 60 failing ends are scan feedthroughs

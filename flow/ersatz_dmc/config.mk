@@ -64,8 +64,13 @@ export SCAN_SYNC_STAGES = stage_1 stage_2
 export SCAN_ROW_BIN     = 2.7
 
 # PLACEMENT
-PLACE_VARIABLES = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED
-export PLACE_DENSITY     = 0.60
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-export PLACE_SEED        = 1
+# Setup is repaired before legalization (margin in ps), since synthesis
+# sizes the top without the partitions' timing models.
+PLACE_VARIABLES = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED \
+                  SETUP_REPAIR_PASSES SETUP_REPAIR_MARGIN
+export PLACE_DENSITY       = 0.60
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export PLACE_SEED          = 1
+export SETUP_REPAIR_PASSES = 10
+export SETUP_REPAIR_MARGIN = 20
