@@ -15,30 +15,32 @@ interface on the bottom edge, and the three M6 bands kept free for the top's spi
 
 ## Status
 
-Nothing is signed off. The figures below come from commit 8822fd5 and the runs named in
-[runs/](runs/).
+Nothing is signed off. The figures below come from the runs named in [runs/](runs/), on the
+commits that those records give; the RTL as of commit d10e881.
 
 - Closed: the RTL of both levels at full size; all twelve testbench runs pass on it in two and
-  four states; the protocol models pass; the partition is routed to GDS with its views, and the
-  sign-off command's timing groups pass on it.
-- Open: the top is placed but not yet routed, and misses timing at placement; the top has 73,882
-  cells of its own against the specification's 36,000; the workload run measures 43.63 GB/s
-  against 115.0; no whole sign-off run has passed at either level. Every miss is listed in
-  [signoff/pending](signoff/pending).
+  four states, with 90% line and branch coverage; the protocol models pass; the partition is
+  routed to GDS with its views, and its whole sign-off run passes every check but mutants
+  (run 008).
+- Open: the partition's mutant bars (16 of 30 and 13 of 20 caught); the top is placed but not
+  routed, and misses setup at placement by 142.7 ps (55.5 ps on functional paths); the top has about 79,000 cells of its own against the
+  specification's 36,000; the workload run measures about 43 GB/s against 115.0. Every miss is
+  listed with its figure in [signoff/pending](signoff/pending).
 
 ## Targets
 
 | target | limit | measured |
 |---|---|---|
-| partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (run 005) |
-| top setup and hold | met | not routed; open |
+| partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (run 008) |
+| top setup and hold | met | placed only, ideal clocks: -142.7 ps at SS on a scan feedthrough, -55.5 ps on a functional path (run 007); open |
 | clk_mc insertion / skew | 595 ps / 100 ps | partition alone: 231 to 253 ps, 27.9 ps (run 005); across the block: open |
 | clk_dfi insertion / skew per partition | 714 ps / 80 ps | 234 to 242 ps, 11 ps from the partition's clock pin (run 005); with the top's tree: open |
 | hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.2% (run 003); top: open |
 | SLVT share of cells | 32% | partition 4.6% (run 003); top: open |
-| static IR drop per rail | 3% (2% top, 1% partition) | open |
-| sustained throughput (workload run) | 115.0 GB/s | 43.63 GB/s (testbench, `+test=workload`) |
-| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 73,882 (first synthesis after the return-path change) |
+| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 008); top: open |
+| sustained throughput (workload run) | 115.0 GB/s | 43.21 GB/s (testbench, `+test=workload`, commit d10e881) |
+| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 78,998 (synthesis of commit d10e881) |
+| partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 33,444 (run 001) |
 
 ## Use
 
