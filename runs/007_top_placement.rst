@@ -88,3 +88,7 @@ What remains
   equivalence check reads the stitched netlist, so those changes are not
   covered until a later netlist is checked.
 - Hold, the clock tree and routing were not run.
+
+The placed top is drawn in doc/images/ersatz_dmc_detail.png (make picture-ersatz_dmc
+PICTURE_STAGE=detail): the west strip, the two rows of partitions and the macro band in
+its four columns.
