@@ -591,6 +591,17 @@ top        eight on clk_mc, about 1,400 each, one on pclk  64 to 71, and 72 for 
 
 Shift runs at 100 MHz, so the longest chain (about 1,400 flip-flops) loads in about 14 us.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The top's SDC holds one multicycle pair between clk_mc and each forwarded DFI clock
+(``clk_dfiN_out``), because the partition's timing model starts and ends its DFI arcs at its
+clk_mc pin. The pair is exact by the partition's structure: every ``dfi_`` output is driven
+through buffers and inverters alone by a flip-flop of the divided clock (or of a gated branch of it), and every ``dfi_`` input is taken
+by one, so data is launched and captured only on clk_dfi edges, which are every second
+clk_mc edge. This is an argument from the RTL (``dfi_interface``), not yet a script or a
+testbench assertion, and it stays listed as open until one holds it.
+
 Power
 -----
 
