@@ -68,3 +68,14 @@ scheme = "reset"
 from = ["rst_mc_n", "preset_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and release through sync_reset"
+
+# APB REGISTER COPY
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.request_seen", "u_regs.cfg_valid"]
+reason = "toggle handshake of the timing-register copy between pclk and clk_mc, each bit through sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot"]
+reason = "the snapshot is held from the request toggle until the acknowledge returns, and clk_mc takes it when the synchronized toggle changes"
