@@ -78,7 +78,9 @@ DRAM model, in each channel:
 * command words: known codes, unused fields zero, RD and WR only to an open bank, ACT only to a
   closed one, PRE only to an open one, REFPB only to a closed one,
 * T_RCD, T_RP (PRE and PREA), T_RAS, T_RRD, T_FAW, T_WR, T_RTP, T_WTR, T_RTW and T_RFCPB,
-  column commands at least four cycles apart, and at most eight refreshes owed,
+  column commands at least four cycles apart, at most eight refreshes owed, and never more
+  than eight issued ahead of their due times (the count's range of -8 to 8 in doc/spec.rst,
+  Scheduling),
 * ``dfi_wrdata_en`` exactly in cycles n + TPHY_WRLAT and n + TPHY_WRLAT + 1 of each WR and
   never otherwise, ``dfi_rddata_en`` likewise with TRDDATA_EN,
 * each WR's enabled bytes and data equal exactly one write visit of its line, and no visit
@@ -115,8 +117,13 @@ outstanding.
      - drives
      - checks and covers
    * - smoke
-     - one full-line write and read in each channel, a 4-byte write and its line read back
-     - the basic path
+     - one full-line write and read in each channel, a 4-byte write and its line read back, a
+       lone write and a lone read miss on idle channels, sixteen 512-byte writes and reads
+       that reach every bank of every channel, one 512-byte read hit per bank, and row
+       conflicts in banks 10 and 14 of channel 2 at T_RAS 24 to 29 with T_RTP 8
+     - the basic path, the latency bounds below, a RD and a WR in every bank of every
+       channel, and each conflict's second RD within max(T_RAS - T_RCD, T_RTP) + T_RP +
+       T_RCD + 4 cycles of the first
    * - workload
      - both ports, 512-byte INCR reads and writes offered equally and without back-pressure,
        16 IDs each way, reads and writes in separate regions
@@ -163,12 +170,15 @@ outstanding.
        IDs per port, W before AW, back-pressure on R and B
      - the copied read (no DRAM read), every byte, the 32-ID limit. Review finding 12.
    * - refresh
-     - T_REFIPB 120 with random traffic, a stream of reads alone, an age-cap case (AGE_CAP 4,
-       a row miss behind younger hits, at most 16 reads outstanding per port), T_FAW 40 with row misses
-       across all banks of a channel
-     - at least one refresh inside a write drain, at least one forced refresh under reads
-       alone, the miss reaching the DRAM within 4 x 16 + 16 + T_RTP + T_RP + T_RCD + 4 cycles
-       of its AR, at least one ACT held by T_FAW, row-hit protection in the read phases
+     - T_REFIPB 120 with random traffic, a stream of reads alone, two age-cap cases (AGE_CAP 4,
+       at most 16 reads outstanding per port): a row miss behind younger hits, and ten reads
+       to channel 3 behind a stream of full-line writes from both ports that keeps the channel
+       in a drain, then T_FAW 40 with row misses across all banks of a channel
+     - at least one refresh inside a write drain and none forced under mixed traffic, at least
+       one forced refresh under reads alone, the miss reaching the DRAM within 4 x 16 + 16 +
+       T_RTP + T_RP + T_RCD + 4 cycles of its AR, each read behind the drain within that
+       allowance plus 4 + T_WTR cycles per read, at least one ACT held by T_FAW, row-hit
+       protection in the read phases
    * - write_latency
      - TPHY_WRLAT 8 and then 31, rows opened in four bank groups of channel 1, 48 full-line
        writes to them from both ports
@@ -179,7 +189,8 @@ outstanding.
        rows of its own so that line A starts from its preset contents
      - each case's expected lines, reads of A within 4,080 cycles where the case says "before
        the age cap", and the scoreboard on every beat. The order in ``store_at_read_issue`` is
-       free for its swept write.
+       free for its swept write. ``load_stores_in_drain`` runs in bank 0 and again in bank 12,
+       because each bank group has its own part of the write queue.
 
 Allowances
 ----------
@@ -199,6 +210,15 @@ A few figures are the bench's own, because the contract does not give them:
   stream. The stream lasts 2,500 cycles, so a read that waits for the stream to end fails.
 * A write whose AW handshake comes after a read's AR handshake is taken to be ordered after
   that read, as the row "write after a read that is still queued" says.
+* Latency on idle channels, from the handshake to the command on DFI. A line reaches the
+  partition's intake 3 cycles after its handshake, and the line of channel k in a 512-byte
+  burst k cycles later still, because the top sends one line a cycle. The pick takes 1 cycle
+  and the DFI output 2, and a clk_dfi phase can add 2. With 4 cycles of margin a read hit
+  must issue its RD within 12 cycles, and a read miss within 12 + T_RCD = 29. A lone write
+  gets 16 more cycles for its W beats and the write buffer, so its WR is due within 45
+  cycles of the AW. The measured figures are 7, 24 and 29.
+* Under mixed traffic with T_REFIPB 120 the write drains come often enough that no refresh
+  should be forced. The run fails on the first forced one.
 
 Not checked
 -----------
@@ -206,7 +226,8 @@ Not checked
 * Whether the bytes that a read returns from one visit of a racing write are all old or all new.
   The model checks each byte on its own.
 * Refresh placement is counted, not checked refresh by refresh. The refresh run fails when no
-  refresh falls inside a write drain, or when reads alone bring no forced refresh.
+  refresh falls inside a write drain, when one is forced under mixed traffic, or when reads
+  alone bring no forced refresh.
 * Row-hit protection for queued writes inside a drain. The check covers queued reads, in phases
   with no writes.
 * The copy latency is checked only in copy_latency, with no other traffic.
@@ -245,6 +266,101 @@ write_queue.v:148 (u_channel7.u_wrq)             the wait-entry compare inverted
 request_intake.v:199 (u_channel5.u_intake)       a bank-group select stuck at 1
 write_queue.v:131 (u_channel4.u_wrq)             one bit of an entry's age inverted
 ================================================ ===============================================
+
+Channel partition mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's draw on ``dmc_channel``, tested where it stands as ``dut.u_channel0``
+to ``u_channel7``, first caught 16 of 30 mutants over all modules (26 needed) and 13 of 20 in
+control logic (14 needed). We answered the survivors with the checks added to smoke, refresh
+and counterexamples above. Each caught row below was tried by hand on a scratch copy of the
+RTL with the change applied to every channel, and the run named in the last column fails on
+it. Of the survivors, 5, 19 and 20 were tried the same way against the new checks. The others
+were not, and their verdict is the command's on the earlier bench. All
+twelve runs pass on the unmutated RTL in Verilator, in 36.5 s of CPU together, of which
+counterexamples takes 10.9 s. The four-state simulator has not been run on this version of
+the bench.
+
+=== ============================= ================================== ==========================
+no. place                         change                             now
+=== ============================= ================================== ==========================
+4   command_scheduler.v:409       write entry 0 never ready for a    caught: smoke, a write to
+                                  column command in bank 2           bank 2 never reaches the
+                                                                     DRAM
+13  bank_state.v:181              bank 10's RD-to-PRE bound picks    caught: smoke, PRE one
+                                  T_RTP over a remaining T_RAS one   cycle inside T_RAS at
+                                  larger                             T_RAS 26, T_RTP 8
+14  bank_state.v:211              bank 6 never read-ready            caught: smoke, watchdog on
+                                                                     the read of bank 6
+23  command_scheduler.v:322       the refresh count's low bit        caught: refresh, REFPB
+                                  inverted each cycle                more than eight ahead of
+                                                                     due
+24  command_scheduler.v:417       write entry 13's readiness         caught: smoke, ACT inside
+                                  inverted                           T_RRD
+29  bank_state.v:116              tFAW slot tested with the wrong    slots 0 and 1 caught:
+                                  index                              refresh, no ACT held by
+                                                                     T_FAW or a forced refresh;
+                                                                     slots 2 and 3 survive
+90  command_scheduler.v:252       the aged-read flag held in reset   caught: refresh, reads
+                                  while running                      behind a drain wait 794
+                                                                     cycles (at most 275)
+100 bank_state.v:202              bank 14's T_RAS load with bit 5    caught: smoke, conflict
+                                  set                                RD 73 cycles after the
+                                                                     first (at most 46)
+101 command_scheduler.v:332       refresh PRE only when forced       caught: refresh, 29
+                                                                     forced under mixed traffic
+102 bank_state.v:236              bank 14's row register loaded on   caught: smoke, a read hit
+                                  every ACT but its own              in bank 14 takes 41 cycles
+                                                                     (at most 12)
+107 command_scheduler.v:249       writes favoured only while a read  caught: smoke, a lone WR
+                                  is aged                            287 cycles after its AW
+5   write_queue.v:130             write entry 12 never held behind   survives
+                                  an older read of its line
+6   request_intake.v:271          a released line number's bit 1     survives
+                                  inverted
+7   dfi_interface.v:81            ``dfi_cs_p0`` not reset            survives
+8   clock_gate.v:9                write-data clock gate always on    survives
+18  age_matrix.v:37               an age bit's clock gate enable     survives
+                                  inverted
+19  command_scheduler.v:272       read entry 9 left out of the       survives
+                                  aged-read flag
+20  command_scheduler.v:376       read entry 13's urgency ignored    survives
+27  age_matrix.v:37               an age bit set to 0 where 1 is     survives
+                                  written
+96  bank_state.v:124              T_RRD counter's reset value 8      survives
+108 request_intake.v:199          write payload load select          survives
+                                  inverted
+=== ============================= ================================== ==========================
+
+Mutant 29's text does not say which of the four unrolled slots it hits, so we tried each
+slot on its own. With slot 2 or 3 every run passes, and the channel's ACT count under the
+T_FAW 40 misses falls only from 176 to about 150, which no check bounds. With these changes 21
+or 22 of the 30 are caught over all modules, depending on that slot, and 18 of the 20 in
+control logic. The control bar is met and the bar over all modules is not. Mutant 9
+(``sync_reset.v:11``) was already judged equivalent by the command.
+
+The survivors that remain, and why:
+
+* 5. In the ``load_stores_in_drain`` case, now also run in bank 12, the queued read still
+  issues before the write, because a write that enters behind a queued read of its line makes
+  that read urgent. The hold only matters when the read cannot issue first, and no run builds
+  that case.
+* 19 and 20. Only one read-queue entry is affected. With the ten reads behind a drain in the
+  refresh run, the timing of every read is the same as on the unmutated RTL. A test needs
+  entry 9 or 13 to be the only aged or urgent read while the other entries are held, which we
+  have not built.
+* 6. Not analysed. No run shows a wrong line or a lost buffer line with it.
+* 7. After a reset in traffic, no command has issued for 96 cycles when clk_dfi stops, so the
+  last edge already loads a 0. The difference can only show at power-on, before the quiet
+  checks start at cycle 100, and the specification gives no state for the DFI outputs in the
+  first cycles of the power-on reset.
+* 8. The gate only changes ``dfi_wrdata`` and ``dfi_wrdata_mask`` while ``dfi_wrdata_en`` is
+  low. The contract does not say that they hold there, so the bench does not check it.
+* 18 and 27. Each corrupts one bit of the age matrix, which we expect to swap the order of
+  one pair of entries. The bench has no oldest-first check on individual picks.
+* 96. T_RRD after reset starts at 8 rather than 0, but the recovery waits at least 80 cycles
+  for the register copy before its first ACT or REFPB, so nothing at the ports changes.
+* 108. Not analysed. No run shows a wrong write address or data with it.
 
 Running
 -------

@@ -363,6 +363,7 @@ package dmc_bench_pkg;
   class channel_stats;
     int row_hits;
     int row_misses;
+    int activates;
     int refreshes;
     int forced_refreshes;
     int refreshes_in_drain;
@@ -371,6 +372,8 @@ package dmc_bench_pkg;
     int write_run;                        // WRs in a row at exactly four cycles
     int longest_write_run;
     int recoveries;
+    int bank_reads [16];
+    int bank_writes [16];
   endclass
 
   class dram_write_job;

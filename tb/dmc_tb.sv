@@ -498,7 +498,7 @@ module dmc_tb;
     axi_burst reads[8];
     axi_burst burst;
     line_t    line;
-    cycle_limit = 6000;
+    cycle_limit = 8000;
     power_on_reset();
     for (int index = 0; index < 8; index++) begin
       writes[index] = write_line(index % 2, index, line_at(index, index * 2, 16 + index, index));
@@ -516,7 +516,132 @@ module dmc_tb;
     wait_write(burst);
     burst = read_line(1, 3, line);
     wait_read(burst);
+    wait_idle();
+
+    lone_commands();
+    every_bank();
+    conflict_timing();
     drain_and_check();
+  endtask
+
+  // LATENCY BOUNDS AND BANK SPREAD
+  // An AR reaches the intake three cycles after its handshake, and a command reaches DFI two cycles after its pick.
+  // The allowances add one clk_dfi cycle of phase and four cycles of bench margin, and a write has 16 more cycles for
+  // its W beats and the write buffer.
+  localparam int HIT_ALLOWANCE  = 3 + 1 + 2 + 2 + 4;
+  localparam int MISS_ALLOWANCE = HIT_ALLOWANCE + 17;
+  localparam int WRITE_ALLOWANCE = MISS_ALLOWANCE + 16;
+
+  function automatic line_t bank_line(int channel, int bank, int column);
+    return line_at(channel, bank, 18'h700 + bank, column);
+  endfunction
+
+  task automatic check_latency(string what, longint from, line_t line, bit write, int allowance, output longint waited);
+    if (write) waited = dram_last_wr.exists(line) ? dram_last_wr[line] - from : -1;
+    else waited = dram_last_rd.exists(line) ? dram_last_rd[line] - from : -1;
+    if (waited < 0 || waited > allowance) begin
+      report_error($sformatf("%s: %s took %0d cycles from its handshake to its %s (at most %0d)", what, line_text(line),
+                             waited, write ? "WR" : "RD", allowance));
+    end
+  endtask
+
+  // Row conflicts in banks 10 and 14 of channel 2 over a range of T_RAS, with an even T_RTP. The second RD follows the
+  // first by the later of T_RAS and T_RTP, then T_RP and T_RCD, and the DRAM model checks the PRE at its exact bound.
+  task automatic conflict_timing();
+    int       banks[2] = '{10, 14};
+    axi_burst first;
+    axi_burst second;
+    line_t    first_line;
+    line_t    second_line;
+    longint   gap;
+    int       rcd;
+    int       bound;
+    set_register(T_RTP, 8);
+    for (int ras = 24; ras <= 29; ras++) begin
+      set_register(T_RAS, ras);
+      wait_landed();
+      foreach (banks[index]) begin
+        first_line = line_at(2, banks[index], 18'h7A0 + 2 * ras, 0);
+        second_line = line_at(2, banks[index], 18'h7A1 + 2 * ras, 0);
+        first = read_line(0, 40, first_line);
+        second = read_line(0, 41, second_line);
+        wait_read(first);
+        wait_read(second);
+        gap = dram_last_rd[second_line] - dram_last_rd[first_line];
+        rcd = config_mirror.in_force(T_RCD, cycle);
+        bound = (ras - rcd > 8 ? ras - rcd : 8) + config_mirror.in_force(T_RP, cycle) + rcd + 4;
+        $display("T_RAS %0d: row conflict in bank %0d, RD %0d cycles after the RD of the other row", ras, banks[index], gap);
+        if (gap > bound) begin
+          report_error($sformatf("T_RAS %0d: the RD of a row conflict in bank %0d came %0d cycles after the other row's RD (at most %0d)",
+                                 ras, banks[index], gap, bound));
+        end
+      end
+    end
+    set_register(T_RAS, REGISTER_RESET[T_RAS]);
+    set_register(T_RTP, REGISTER_RESET[T_RTP]);
+    wait_landed();
+  endtask
+
+  // A write and a read miss to idle channels go without delay
+  task automatic lone_commands();
+    axi_burst burst;
+    line_t    line;
+    longint   write_wait;
+    longint   miss_wait;
+    line = line_at(5, 9, 18'h6FF, 4);
+    burst = write_line(0, 1, line);
+    wait_write(burst);
+    wait_line_written(line, 0);
+    check_latency("lone write", burst.handshake_cycle, line, 1, WRITE_ALLOWANCE, write_wait);
+    line = line_at(6, 10, 18'h6FF, 4);
+    burst = read_line(1, 2, line);
+    wait_read(burst);
+    check_latency("lone read miss", burst.handshake_cycle, line, 0, MISS_ALLOWANCE, miss_wait);
+    $display("lone write: WR %0d cycles after the AW (at most %0d), lone read miss: RD %0d cycles after the AR (at most %0d)",
+             write_wait, WRITE_ALLOWANCE, miss_wait, MISS_ALLOWANCE);
+  endtask
+
+  // A 512-byte burst holds one line of each channel, so sixteen bursts reach every bank of every channel
+  task automatic every_bank();
+    axi_burst bursts[16];
+    axi_burst burst;
+    longint   waited;
+    longint   worst;
+    foreach (bursts[bank]) begin
+      bursts[bank] = new_burst(bank % 2, 1, bank, address_of_line(bank_line(0, bank, 0)), 15, 5, BURST_INCR);
+      fill_write(bursts[bank], 0);
+      send(bursts[bank]);
+    end
+    foreach (bursts[bank]) wait_write(bursts[bank]);
+    wait_written();
+    foreach (bursts[bank]) bursts[bank] = new_burst(bank % 2, 0, 16 + bank, address_of_line(bank_line(0, bank, 0)), 15, 5,
+                                                    BURST_INCR);
+    foreach (bursts[bank]) send(bursts[bank]);
+    foreach (bursts[bank]) wait_read(bursts[bank]);
+    wait_idle();
+
+    // Rows opened above stay open, so each read is a hit in every channel. The top sends a burst's lines one a cycle,
+    // so the line of channel k starts k cycles late.
+    for (int bank = 0; bank < 16; bank++) begin
+      burst = new_burst(bank % 2, 0, 32 + bank, address_of_line(bank_line(0, bank, 1 + bank)), 15, 5, BURST_INCR);
+      send(burst);
+      wait_read(burst);
+      for (int channel = 0; channel < 8; channel++) begin
+        check_latency("read hit", burst.handshake_cycle, bank_line(channel, bank, 1 + bank), 0, HIT_ALLOWANCE + channel,
+                      waited);
+        if (waited - channel > worst) worst = waited - channel;
+      end
+    end
+    $display("read hits: RD at most %0d cycles after the line left the top (at most %0d)", worst, HIT_ALLOWANCE);
+
+    foreach (stats[channel]) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        if (stats[channel].bank_reads[bank] == 0 || stats[channel].bank_writes[bank] == 0) begin
+          report_error($sformatf("DRAM channel %0d bank %0d saw %0d RD and %0d WR, expected both", channel, bank,
+                                 stats[channel].bank_reads[bank], stats[channel].bank_writes[bank]));
+        end
+      end
+    end
   endtask
 
   task automatic workload_port(int port);
@@ -925,6 +1050,9 @@ module dmc_tb;
     int             forced_before;
     int             refreshes_before;
     int             drain_refreshes;
+    axi_burst       aged[10];
+    int             activates_before;
+    int             forced_mixed;
     longint         allowance;
     longint         waited;
     cycle_limit = 16000;
@@ -941,8 +1069,13 @@ module dmc_tb;
       run_traffic(1, profile, 2500);
     join
     wait_idle();
-    foreach (stats[channel]) drain_refreshes += stats[channel].refreshes_in_drain;
+    foreach (stats[channel]) begin
+      drain_refreshes += stats[channel].refreshes_in_drain;
+      forced_mixed += stats[channel].forced_refreshes;
+    end
+    $display("refresh under mixed traffic: %0d REFPB inside write drains, %0d forced", drain_refreshes, forced_mixed);
     if (drain_refreshes == 0) report_error("no per-bank refresh was placed inside a write drain");
+    if (forced_mixed != 0) report_error($sformatf("%0d refreshes were forced although write drains came often", forced_mixed));
 
     // Reads alone: refreshes are postponed until they are forced
     pending_read_ar.delete();
@@ -981,14 +1114,38 @@ module dmc_tb;
     wait_idle();
     agents[0].read_limit = 16;
 
+    // Age cap: reads behind a write drain that never ends by itself
+    fork
+      write_stream(0, 3, 900);
+      write_stream(1, 3, 900);
+    join_none
+    wait_cycles(200);
+    foreach (aged[index]) aged[index] = read_line(index % 2, 48 + index, line_at(3, 9, 18'h82, index));
+    foreach (aged[index]) wait_read(aged[index]);
+    // A write can slip in ahead of each read, which then waits T_WTR as well as its column slot
+    allowance = 4 * 16 + 16 + config_mirror.in_force(T_RTP, cycle) + config_mirror.in_force(T_RP, cycle) +
+                config_mirror.in_force(T_RCD, cycle) + (4 + config_mirror.in_force(T_WTR, cycle)) * $size(aged) + 4;
+    foreach (aged[index]) begin
+      waited = dram_last_rd[aged[index].reads[0].line] - aged[index].handshake_cycle;
+      if (waited > allowance) begin
+        report_error($sformatf("read %0d of %0d behind a write drain reached the DRAM %0d cycles after its AR (at most %0d)",
+                               index + 1, $size(aged), waited, allowance));
+      end
+    end
+    $display("age cap under a write drain: last read %0d cycles after its AR (allowance %0d)",
+             dram_last_rd[aged[$size(aged) - 1].reads[0].line] - aged[$size(aged) - 1].handshake_cycle, allowance);
+    wait_idle();
+
     // tFAW: row misses across all banks of one channel
     set_register(T_FAW, 40);
     wait_landed();
+    activates_before = stats[6].activates;
     fork
       miss_stream(0, 6, 1500);
       miss_stream(1, 6, 1500);
     join
     wait_idle();
+    $display("tFAW: %0d ACT in channel 6 over 1500 cycles of row misses", stats[6].activates - activates_before);
     if (stats[6].faw_limited == 0) report_error("no ACT in channel 6 was held by T_FAW");
     row_check = 0;
     agents[0].read_limit = 1000;
@@ -1022,6 +1179,19 @@ module dmc_tb;
       wait_cycles(40);
     end
     drain_and_check();
+  endtask
+
+  // Full-line writes that hit open rows in all four bank groups of one channel
+  task automatic write_stream(int port, int channel, int cycles);
+    longint stop = cycle + cycles;
+    int     serial;
+    while (cycle < stop) begin
+      if (agents[port].aw_queue.size() < 4) begin
+        void'(write_line(port, port * 8 + serial % 8, line_at(channel, (serial % 4) * 4, 18'h83, port * 16 + (serial / 4) % 16)));
+        serial++;
+      end
+      @(posedge clk_mc);
+    end
   endtask
 
   task automatic miss_stream(int port, int channel, int cycles);
@@ -1076,10 +1246,10 @@ module dmc_tb;
   bit         stream_on;
   line_data_t case_a_now;                 // what line A must hold once every write so far is in
 
-  task automatic case_lines(int index);
+  task automatic case_lines(int index, int bank = 0);
     case_row = 16 * index;
-    case_a = line_at(0, 0, case_row, 0);
-    case_b = line_at(0, 0, case_row + 1, 0);
+    case_a = line_at(0, bank, case_row, 0);
+    case_b = line_at(0, bank, case_row + 1, 0);
     case_a_now = initial_line(case_a);
   endtask
 
@@ -1224,14 +1394,20 @@ module dmc_tb;
     settle();
   endtask
 
+  // Run in bank 0 and again in bank 12, since each bank group keeps its own part of the write queue
   task automatic case_load_stores_in_drain();
+    case_load_stores_in_bank(0);
+    case_load_stores_in_bank(12);
+  endtask
+
+  task automatic case_load_stores_in_bank(int bank);
     line_data_t p1;
     line_data_t p2;
     axi_burst   first;
     axi_burst   second;
     axi_burst   full;
     axi_burst   partial;
-    case_lines(5);
+    case_lines(5, bank);
     p1 = pattern(case_a_now, case_a_now);
     p2 = pattern(case_a_now, p1);
     set_register(WR_HIGH, 2);

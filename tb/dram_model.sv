@@ -294,6 +294,7 @@ module dram_model #(
     spacing("T_RP", pre_time[bank], now, limit(T_RP, now), what);
     spacing("T_RFCPB", refresh_time[bank], now, limit(T_RFCPB, now), what);
     activate_window(now, what);
+    stats[CHANNEL].activates++;
     bank_open[bank] = 1;
     open_row[bank] = row;
     act_time[bank] = now;
@@ -328,6 +329,9 @@ module dram_model #(
     line = line_at(CHANNEL, bank, open_row[bank], field[4:0]);
     last_column = now;
     last_column_write = write;
+
+    if (write) stats[CHANNEL].bank_writes[bank]++;
+    else stats[CHANNEL].bank_reads[bank]++;
 
     if (write) begin
       if (now - last_wr == 4) stats[CHANNEL].write_run++;
@@ -397,6 +401,7 @@ module dram_model #(
     if (bank_open[bank]) fail($sformatf("%s at cycle %0d to an open bank", what, now));
     spacing("T_RP", pre_time[bank], now, limit(T_RP, now), what);
     spacing("T_RFCPB", refresh_time[bank], now, limit(T_RFCPB, now), what);
+    if (owed <= -8) fail($sformatf("%s at cycle %0d puts the refreshes more than eight ahead of their due times", what, now));
     activate_window(now, what);
     refresh_time[bank] = now;
     stats[CHANNEL].refreshes++;
