@@ -7,3 +7,4 @@ run,level,stage reached,WNS setup SS (ps),TNS (ps),worst hold (ps),overflow,DRC 
 006,dmc_channel,whole sign-off run,+65.7,0,+5.3,0,0 judged,6341,22 checks passed; mutants rtl structure crossings record failed on configuration faults
 008,dmc_channel,whole sign-off run,+65.7,0,+5.3,0,0 judged,6341,25 checks passed; mutants 16 of 30 and 13 of 20; IR 0.36%
 007,ersatz_dmc,detailed placement,-142.7,-2735,,,,117060,ideal clocks; setup repair added; synthesis period 1303 ps (was 1717); 40 of 60 failing ends are scan feedthroughs
+009,ersatz_dmc,clock tree,-219.2,-44652,+5.3 (FF),global route stopped (21% of die over capacity),,117562,routed partition views; 16930 hold buffers (7.43%); clk_mc insertion 796 ps and skew 248 ps fail; worst functional -60.0 ps

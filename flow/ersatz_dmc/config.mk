@@ -1,6 +1,6 @@
 export DESIGN_NAME    = ersatz_dmc
 export PARTITION_NAME = dmc_channel
-PARTITION_VIEWS       = $(BUILD)/$(PARTITION_NAME)/abstract
+PARTITION_VIEWS       = $(BUILD)/$(PARTITION_NAME)/views
 
 # SYNTHESIS
 # The partitions are hardened apart and stay black boxes here.
@@ -18,7 +18,9 @@ export SYNTH_LEAST_PERIOD   = 1000
 export SYNTH_KEEP_MIN_SIZE  = 500
 
 # LAYOUT VIEWS
-# The memories and the partition's abstract and slow-corner model
+# The memories and the routed partition's LEF and slow-corner model. The
+# clock tree needs the routed model, whose clock pin carries the partition's
+# own insertion delay.
 export EXTRA_LEF       = $(SRAM_LEF) $(PARTITION_VIEWS)/$(PARTITION_NAME).lef
 export EXTRA_LIB_FILES = $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION_NAME)_ss.lib
 export EQUIV_CLOCKS         = clk_mc pclk
@@ -74,3 +76,34 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_SEED          = 1
 export SETUP_REPAIR_PASSES = 10
 export SETUP_REPAIR_MARGIN = 20
+
+# CLOCK TREE
+# One clk_mc tree from the west port over the top's registers, clock gates
+# and the eight partitions' clock pins. The tree builder balances each
+# partition pin against its model's internal insertion of about 240 ps at SS.
+# The memories' clock pins are taken off clk_mc while the tree is built and
+# then joined to the nearest register leaf net.
+CTS_VARIABLES = PARTITION_VIEWS FORWARDED_CLOCK_PORT MEMORY_CELLS MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
+                CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+export PARTITION_VIEWS
+export FORWARDED_CLOCK_PORT = dfi*_clk
+export MEMORY_CELLS         = fakeram7_64x256 fakeregfile_128x64
+export MIN_CLOCK_LAYER      = M4
+export CLOCK_WIRE_LAYER     = M5
+export CLOCK_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER    = BUFx12f_ASAP7_75t_SL
+export CLOCK_MAX_SKEW       = 40
+export CLOCK_MAX_SLEW       = 60
+export SETUP_MARGIN         = 10
+export HOLD_MARGIN          = 5
+
+# ROUTING
+# Signals on M2 to M7, over the partitions on M7 and on the third of the M6
+# tracks that each partition leaves free for the spine. Detailed routing
+# starts only within 5% of the clk_mc period of setup at SS.
+ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP \
+                  ROUTE_ITERATIONS ROUTE_SEED
+export ROUTING_ADJUSTMENT = 0.2
+export ROUTE_LEAST_SETUP  = -55
+export ROUTE_ITERATIONS   = 64
+export ROUTE_SEED         = 1

@@ -1,0 +1,35 @@
+source flow/common.tcl
+source flow/ersatz_dmc/timing.tcl
+open_timed_stage
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt
+
+# TIMING REPAIR
+estimate_parasitics -global_routing
+report_corners groute_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion.rpt
+check_flow_rules 1
+
+estimate_parasitics -global_routing
+report_corners groute
+report_clock_skew > $build_dir/reports/groute_skew.rpt
+save_stage
+
+set setup [worst_slack -max -corner ss]
+set hold [tcl::mathfunc::min {*}[lmap corner {ss tt ff} { worst_slack -min -corner $corner }]]
+if {$setup < $::env(ROUTE_LEAST_SETUP) || $hold < 0} {
+  error [format "global route: setup %.1f ps, hold %.1f ps; not routed in detail" $setup $hold]
+}

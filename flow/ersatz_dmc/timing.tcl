@@ -1,0 +1,64 @@
+# Each corner reads the partition's own model for that corner, so that hold
+# at FF sees the partition's fast clock insertion and not its SS one.
+# The memories have one typical view for all corners, but a library name can
+# be read only once in a session, so the TT and FF corners read copies
+# renamed after the corner.
+proc memory_view {lib corner} {
+  global build_dir
+  if {$corner eq "ss"} {
+    return $lib
+  }
+  file mkdir $build_dir/corner_views
+  set copy $build_dir/corner_views/[file rootname [file tail $lib]]_$corner.lib
+  set input [open $lib]
+  set text [read $input]
+  close $input
+  regsub {library\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text "library (\\1_$corner)" text
+  set output [open $copy w]
+  puts -nonewline $output $text
+  close $output
+  return $copy
+}
+
+proc read_corner_views {} {
+  define_corners ss tt ff
+  foreach {corner libs} [list ss $::env(LIB_FILES) tt $::env(TYP_LIB_FILES) ff $::env(FAST_LIB_FILES)] {
+    set model $::env(PARTITION_VIEWS)/$::env(PARTITION_NAME)_$corner.lib
+    foreach lib [concat $libs $model] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $::env(SRAM_LIBS) {
+      read_liberty -corner $corner [memory_view $lib $corner]
+    }
+  }
+}
+
+# The flow times scan_en as data behind the tree, but the functional
+# constraints of the top give it no delay, since they hold it at 0. It gets
+# the scan inputs' budget, and nine clk_mc periods for setup, because it
+# switches only at the 100 MHz shift clock. Hold stays at the launch edge.
+# The same nine periods replace the bound between clk_mc and pclk on the
+# way to the pclk registers.
+rename read_built_constraints read_common_built_constraints
+proc read_built_constraints {} {
+  read_common_built_constraints
+  set period [get_property [get_clocks clk_mc] period]
+  set_input_delay -clock clk_mc -max [expr {0.5 * $period}] [get_ports scan_en]
+  set_input_delay -clock clk_mc -min 30 [get_ports scan_en]
+  set_multicycle_path 9 -setup -from [get_ports scan_en]
+  set_multicycle_path 8 -hold -from [get_ports scan_en]
+  set_max_delay [expr {9 * $period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+
+  # Input bits that the design leaves unused (address bits 36 to 39, APB
+  # write data 12 to 31) lose their delay when it is given against a
+  # reference pin, and then count as unconstrained endpoints. They get a
+  # plain delay on their own clock.
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [llength [[$bterm getNet] getITerms]] > 0} {
+      continue
+    }
+    set name [$bterm getName]
+    set clock [expr {[string match apb_* $name] ? "pclk" : "clk_mc"}]
+    set_input_delay -clock $clock 0 [get_ports $name]
+  }
+}
