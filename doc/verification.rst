@@ -243,24 +243,26 @@ Not checked
 Results
 -------
 
-On commit d10e881 all twelve runs pass in Verilator and in the four-state simulator. The
-workload run measures 43.21 GB/s. The sign-off command's bench and mutant checks passed on the
-top at commit 48a6c53 (bench 16 of 16 items, mutants 2 of 2, 43.63 GB/s), and coverage passed
-at 90% of lines and branches.
+On commit 49ab6f3 all twelve runs pass in Verilator (36.5 s of CPU together) and in the
+four-state simulator. The workload run measures 43.21 GB/s. Coverage passed at 90% of lines
+and branches. The sign-off command's mutant check on the top caught 25 of 30 in its draw over
+all modules on commit e973f61 (26 needed), before the checks below were added, and it passed
+on the earlier top of commit 48a6c53.
 
-Nine mutants survived that draw, within the command's bars. Each still needs a better test, and
-none has one yet:
+The top draw's survivors on commit e973f61, with no test written for them yet:
 
 ================================================ ===============================================
 place                                            change
 ================================================ ===============================================
 request_intake.v:135 (u_channel7.u_intake)       bit 3 of the request column inverted in the
                                                  read-queue address compare
+request_arbiter.v:155 (u_arb)                    'base != 0' stuck at 0 in the write count
 age_matrix.v:35 (u_channel4.u_age)               one age bit stuck at 0
-request_arbiter.v:101 (u_arb)                    a copy-window bit stuck at 1
+write_queue.v:99 (u_channel5.u_wrq)              bit 4 of an entry's line stuck at 0
 sync_reset.v:11 (u_channel2.u_clkdiv.u_dfi_sync) the clk_dfi reset synchronizer's output stuck
                                                  at 1
-free_list.v:76 (u_rob free list 0)               the reset value of the port turn inverted
+free_list.v:84 (u_rob free list 0)               the reset value of the port turn inverted
+bank_state.v:178 (u_channel6.u_banks)            bit 1 of the ACT count's decrement inverted
 read_queue.v:163 (u_channel4.u_rdq)              the age tick stuck at 1
 write_queue.v:148 (u_channel7.u_wrq)             the wait-entry compare inverted
 request_intake.v:199 (u_channel5.u_intake)       a bank-group select stuck at 1
@@ -278,8 +280,8 @@ RTL with the change applied to every channel, and the run named in the last colu
 it. Of the survivors, 5, 19 and 20 were tried the same way against the new checks. The others
 were not, and their verdict is the command's on the earlier bench. All
 twelve runs pass on the unmutated RTL in Verilator, in 36.5 s of CPU together, of which
-counterexamples takes 10.9 s. The four-state simulator has not been run on this version of
-the bench.
+counterexamples takes 10.9 s. The four-state simulator passes all twelve runs on this
+version of the bench too.
 
 === ============================= ================================== ==========================
 no. place                         change                             now
