@@ -599,8 +599,16 @@ The top's SDC holds one multicycle pair between clk_mc and each forwarded DFI cl
 clk_mc pin. The pair is exact by the partition's structure: every ``dfi_`` output is driven
 through buffers and inverters alone by a flip-flop of the divided clock (or of a gated branch of it), and every ``dfi_`` input is taken
 by one, so data is launched and captured only on clk_dfi edges, which are every second
-clk_mc edge. This is an argument from the RTL (``dfi_interface``), not yet a script or a
-testbench assertion, and it stays listed as open until one holds it.
+clk_mc edge. A script holds this on the partition's netlist (``make check-dfi-launch``). It
+locates the divider from the RTL and traces every ``dfi_`` port bit through buffers and
+inverters to its flip-flop, and that flip-flop's clock through clock buffers, inverters, clock
+gates and the functional leg of the test clock mux to the divider's gate. Each flip-flop must
+take the rising edge of clk_dfi. ``dfi_clk`` is left out, because the RTL assigns clk_dfi to
+it, and the script checks only that it is clk_dfi without inversion. The phase flip-flops
+behind ``dfi_cs_p0``, ``dfi_cs_p1``, ``dfi_wrdata_en`` and ``dfi_rddata_en`` are also cleared
+asynchronously from the clk_dfi reset synchronizer, which the script reports and does not
+judge. The script does not show that the divider's register toggles every cycle, which the
+equivalence check with the RTL covers.
 
 Power
 -----

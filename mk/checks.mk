@@ -4,7 +4,8 @@ ifndef VT_TAGS
 include flow/asap7.mk
 endif
 
-.PHONY: check-shares check-clocks check-flat-timing check-scan-shift check-reset-states own-checks check-cases
+.PHONY: check-shares check-clocks check-flat-timing check-scan-shift check-reset-states check-dfi-launch own-checks \
+  check-cases
 
 # LEVELS
 CHECK_PARTITION = dmc_channel
@@ -195,6 +196,16 @@ reset-states-%:
 	@$(call CHECK_SIMULATE,$(RESET_DIR)/$*.f,reset_states_tb,+source=$*,$(RESET_DIR)/$*.log) || true
 	$(call simulation_verdict,$(RESET_DIR)/$*.log,reset states $*)
 
+# DFI LAUNCH
+# The top's multicycle pair on each clk_dfiN_out holds only while every DFI
+# data port of the partition is launched or captured by clk_dfi flip-flops
+# through buffers and inverters alone. The divider is located from the RTL.
+DFI_RTL_DIR ?= rtl
+
+check-dfi-launch: LEVEL = $(CHECK_PARTITION)
+check-dfi-launch:
+	@python3 checks/dfi_launch.py $(CHECK_PARTITION) $(NETLIST) --rtl $(DFI_RTL_DIR)
+
 # ALL CHECKS
 # The final databases of both levels, with the sign-off command's parasitics
 own-checks:
@@ -207,6 +218,7 @@ own-checks:
 	done; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-reset-states || status=1; \
+	$(MAKE) --no-print-directory check-dfi-launch || status=1; \
 	exit $$status
 
 # BAD INPUTS
@@ -224,7 +236,7 @@ define expect_failure
 	fi
 endef
 
-check-cases: $(CASE_DIR)/rtl/top/axi_slave_port.v
+check-cases: $(CASE_DIR)/rtl/top/axi_slave_port.v $(CASE_DIR)/dfi_address_on_clk_mc.v
 	$(call expect_failure,shares over the limits,check-shares LEVEL=$(CHECK_PARTITION) DB=$(CASES)/shares_over_limits.def)
 	$(call expect_failure,clock skew,check-clocks LEVEL=clock_case DB=$(CASES)/clock_skewed.def \
 	  CLOCK_SDC=$(CASES)/clock_skewed.sdc CLOCK_LIMITS=clk_mc:595:100:block)
@@ -235,8 +247,16 @@ check-cases: $(CASE_DIR)/rtl/top/axi_slave_port.v
 	  FLAT_MODES=func FLAT_SDC_func=$(CASES)/flat_hold/case.sdc)
 	$(call expect_failure,scan enable tied low,check-scan-shift LEVEL=scan_case NETLIST=$(CASES)/scan_shift_se_tied_low.v)
 	$(call expect_failure,unreset B count,check-reset-states RESET_RUNS=rtl RESET_RTL_DIR=$(CASE_DIR)/rtl)
+	$(call expect_failure,DFI output launched on clk_mc,check-dfi-launch NETLIST=$(CASE_DIR)/dfi_address_on_clk_mc.v)
 
 # A copy of the RTL with the case's patch applied
 $(CASE_DIR)/rtl/top/axi_slave_port.v: $(CASES)/reset_states_unreset_b_count.patch $(wildcard rtl/*/*.v)
 	rm -rf $(CASE_DIR)/rtl && mkdir -p $(CASE_DIR) && cp -r rtl $(CASE_DIR)/rtl
 	patch -d $(CASE_DIR) -p1 < $<
+
+# The synthesized partition with the flip-flop behind dfi_address_p1[0]
+# moved onto clk_mc
+$(CASE_DIR)/dfi_address_on_clk_mc.v: $(BUILD)/$(CHECK_PARTITION)/synth/$(CHECK_PARTITION).v
+	@mkdir -p $(dir $@)
+	sed '/u_dfi[.]dfi_address_p1\[0\][$$]/,/);/s/[.]CLK([^)]*)/.CLK(clk_mc)/' $< > $@
+	! cmp -s $< $@
