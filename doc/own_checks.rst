@@ -23,6 +23,8 @@ flat timing         ``check-flat-timing``  final netlists and parasitics of both
                                            levels                                   both modes at SS, TT, FF
 scan shift          ``check-scan-shift``   final netlist of the level               no bit lost or changed
 reset states        ``check-reset-states`` RTL, synthesized netlists of both levels no unknown control output
+DFI launch          ``check-dfi-launch``   the partition's final netlist, the RTL   every DFI data bit on a
+                                                                                    clk_dfi flip-flop
 =================== ====================== ======================================== ==========================
 
 ``make own-checks`` runs them all on the final databases, with the netlists and parasitics that
@@ -146,6 +148,21 @@ the reset off the B response count of the AXI port. ``axi0_bvalid`` and ``axi1_b
 unknown from the sixth cycle after the release, and ``awready`` from the seventh, and the check
 fails.
 
+DFI launch
+----------
+
+The top's multicycle pair between clk_mc and each forwarded DFI clock holds only while every
+DFI data port of the partition is launched or captured by a flip-flop on the rising edge of
+clk_dfi. checks/dfi_launch.py finds the divider's register and clock gate from the RTL, then
+traces each ``dfi_`` bit of the netlist through buffers and inverters to its flip-flop, and that
+flip-flop's clock through clock buffers, inverters, clock gates and the functional leg of the
+test clock mux to the divider's gate. ``dfi_clk`` carries the clock itself and is only checked
+to be clk_dfi without inversion. Asynchronous clears from the clk_dfi reset synchronizer are
+reported and not judged. A netlist statement that the script cannot read stops it.
+
+Bad input: a copy of the synthesized partition with the clock of the flip-flop behind
+``dfi_address_p1[0]`` moved to clk_mc, which the check fails.
+
 Variables
 ---------
 
@@ -155,7 +172,7 @@ variable                     default                                     used by
 ``LEVEL``                    ``dmc_channel``                             all but flat timing and reset states
 ``DB``                       build/LEVEL/final/LEVEL.def                 clock tree, shares
 ``SPEF``                     none, so the placement estimate             clock tree
-``NETLIST``                  build/signoff/LEVEL/layout/final.v          scan shift
+``NETLIST``                  build/signoff/LEVEL/layout/final.v          scan shift, DFI launch
 ``PARTITION_DB``,            the partition's, as above                   the top's clock tree, shares and
 ``PARTITION_SPEF``,                                                      scan shift
 ``PARTITION_NETLIST``
