@@ -1,6 +1,7 @@
-# Continuous integration: the bench with mutants at both levels, the partition
-# through global placement with its floorplan and scan checks, equivalence of
-# that netlist with the RTL, and the early constraint checks of every level.
+# Continuous integration: the bench with coverage and mutants at both levels,
+# the partition through global placement with its floorplan and scan checks,
+# equivalence of that netlist with the RTL, and the early constraint checks of
+# every level.
 
 # The partition's flow-ci target ends with the equivalence check of its
 # stitched netlist against the RTL.
@@ -11,7 +12,7 @@ SIGNOFF_CI = $(BUILD)/signoff-ci
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	signoff run signoff/ersatz_dmc.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ersatz_dmc-function
+	signoff run signoff/ersatz_dmc.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ersatz_dmc-function
 	signoff run signoff/dmc_channel.toml -j 8 --only lock,design --out $(SIGNOFF_CI)/dmc_channel-function
 
 ci-flow:
