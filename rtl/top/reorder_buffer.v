@@ -445,6 +445,8 @@ module reorder_buffer (
 
   wire [1023:0] bus_0;
   wire [1023:0] bus_1;
+  wire [1279:0] chain_0 = {256'd0, bus_0};   // bank 3, the farthest east, starts from nothing
+  wire [1279:0] chain_1 = {256'd0, bus_1};
 
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
@@ -470,6 +472,8 @@ module reorder_buffer (
         .copy_port       (bypass_1[bank]),
         .copy_half_a     (copy_half_a[256*bank +: 256]),
         .copy_half_b     (copy_half_b[256*bank +: 256]),
+        .bus_in_0        (chain_0[256*(bank+1) +: 256]),
+        .bus_in_1        (chain_1[256*(bank+1) +: 256]),
         .bus_0           (bus_0[256*bank +: 256]),
         .bus_1           (bus_1[256*bank +: 256]),
         .written_a       (bank_written_a[bank]),
@@ -500,11 +504,11 @@ module reorder_buffer (
   );
 
   always @(posedge landing_clk_0) begin
-    landing_data_0 <= bus_0[255:0] | bus_0[511:256] | bus_0[767:512] | bus_0[1023:768];
+    landing_data_0 <= bus_0[255:0];
   end
 
   always @(posedge landing_clk_1) begin
-    landing_data_1 <= bus_1[255:0] | bus_1[511:256] | bus_1[767:512] | bus_1[1023:768];
+    landing_data_1 <= bus_1[255:0];
   end
 
   assign return_data_0 = landing_data_0;

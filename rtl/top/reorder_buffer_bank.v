@@ -24,6 +24,8 @@ module reorder_buffer_bank (
   input  wire [255:0] copy_half_a,
   input  wire [255:0] copy_half_b,
 
+  input  wire [255:0] bus_in_0,          // the return buses from the bank to the east
+  input  wire [255:0] bus_in_1,
   output wire [255:0] bus_0,
   output wire [255:0] bus_1,
   output reg          written_a,         // a channel half was written last cycle
@@ -166,10 +168,12 @@ module reorder_buffer_bank (
   );
 
   // RETURN BUSES
+  // Each bank adds its own half-line to the buses from the east and passes
+  // them west, so that the four banks' outputs never meet in one place.
 
-  assign bus_0 = ({256{read_a_bus[0]}} & out_a) | ({256{read_b_bus[0]}} & out_b)
+  assign bus_0 = bus_in_0 | ({256{read_a_bus[0]}} & out_a) | ({256{read_b_bus[0]}} & out_b)
                | ({256{copy_a_bus[0]}} & copy_half_a) | ({256{copy_b_bus[0]}} & copy_half_b);
-  assign bus_1 = ({256{read_a_bus[1]}} & out_a) | ({256{read_b_bus[1]}} & out_b)
+  assign bus_1 = bus_in_1 | ({256{read_a_bus[1]}} & out_a) | ({256{read_b_bus[1]}} & out_b)
                | ({256{copy_a_bus[1]}} & copy_half_a) | ({256{copy_b_bus[1]}} & copy_half_b);
 
 endmodule
