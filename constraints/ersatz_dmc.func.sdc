@@ -96,12 +96,25 @@ for {set channel 0} {$channel < 8} {incr channel} {
 }
 
 # SCAN
-# The chains run only in shift mode; here they get half of the clk_mc period
-# on each side of the pins.
-set_input_delay {*}$clk_mc_ref -max [expr {0.5 * $clk_mc_period}] [get_ports scan_in*]
-set_input_delay {*}$clk_mc_ref -min 30 [get_ports scan_in*]
-set_output_delay {*}$clk_mc_ref -max [expr {0.5 * $clk_mc_period}] [get_ports scan_out*]
-set_output_delay {*}$clk_mc_ref -min 0 [get_ports scan_out*]
+# The chains run only in shift mode, where the shift constraints time them.
+# Here the pins carry no data and get the whole period, less 30 ps at the
+# inputs, so that they stay constrained: the partitions' chains pass the top
+# as feedthroughs of up to 500 um from the west edge, which would not fit in
+# half a period.
+# Pins 0 to 71 serve the partitions' chains and the top's clk_mc chains, and
+# pin 72 the top's pclk chain.
+set pclk_scan_in [get_ports {scan_in[72]}]
+set pclk_scan_out [get_ports {scan_out[72]}]
+set clk_mc_scan_in [get_ports -filter "full_name != scan_in\[72\]" scan_in*]
+set clk_mc_scan_out [get_ports -filter "full_name != scan_out\[72\]" scan_out*]
+set_input_delay {*}$clk_mc_ref -max 30 $clk_mc_scan_in
+set_input_delay {*}$clk_mc_ref -min 30 $clk_mc_scan_in
+set_output_delay {*}$clk_mc_ref -max 0 $clk_mc_scan_out
+set_output_delay {*}$clk_mc_ref -min 0 $clk_mc_scan_out
+set_input_delay {*}$pclk_ref -max 30 $pclk_scan_in
+set_input_delay {*}$pclk_ref -min 30 $pclk_scan_in
+set_output_delay {*}$pclk_ref -max 0 $pclk_scan_out
+set_output_delay {*}$pclk_ref -min 0 $pclk_scan_out
 
 # RESETS
 # Both resets assert asynchronously and are released through reset

@@ -130,3 +130,8 @@ proc check_flow_rules {legal} {
     check_power_grid -net VSS
   }
 }
+
+# A level's own additions to these procedures, where it has any
+if {[file exists flow/$design/level.tcl]} {
+  source flow/$design/level.tcl
+}

@@ -31,6 +31,7 @@ check_flow_rules 1
 # ASAP7 has no antenna rules, so no diodes are placed.
 estimate_parasitics -global_routing
 report_corners groute
+report_clock_skew > $build_dir/reports/groute_skew.rpt
 save_stage
 
 # Detailed routing follows only where setup is nearly met and hold is met:

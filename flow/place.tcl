@@ -4,6 +4,12 @@ open_stage
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# GROUPS
+# Regions that a level keeps some of its units in, where it has any
+if {[info procs place_groups] ne ""} {
+  place_groups
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven, on the slow corner. The scan enable's fan-out is left to
 # repair_design, which gives it a buffer tree.

@@ -49,10 +49,13 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.hash
 	flow/unit_cells.sh $@ > $(SYNTH_DIR)/unit_cells.txt
 
 # LAYOUT STAGES
-# $(1): stage, $(2): script, $(3): input database or netlist, $(4): settings
+# $(1): stage, $(2): script, $(3): input database or netlist, $(4): settings.
+# Every stage also reads the level's own additions, where it has any.
+LEVEL_SETUP = $(wildcard flow/$(DESIGN)/level.tcl)
+
 define layout_stage
 $(BUILD_DIR)/$(1).hash: FORCE $(3)
-	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(2) $(3) $(SDC_FILE) $(EXTRA_LEF),$(4) EXTRA_LEF)
+	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) $(2) $(3) $(SDC_FILE) $(EXTRA_LEF),$(4) EXTRA_LEF)
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).hash
 	STAGE=$(1) STAGE_INPUT=$(3) $$(call LAYOUT,$(2),$(BUILD_DIR)/$(1).log) > /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
@@ -64,7 +67,10 @@ $(eval $(call layout_stage,scan,flow/scan_insert.tcl,$(BUILD_DIR)/pdn.odb,$(SCAN
 $(eval $(call layout_stage,place,flow/place.tcl,$(BUILD_DIR)/scan.odb,$(PLACE_SETTINGS)))
 $(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,$(BUILD_DIR)/place.odb,$(STITCH_SETTINGS)))
 $(eval $(call layout_stage,detail,flow/detail_place.tcl,$(BUILD_DIR)/stitch.odb,$(DETAIL_SETTINGS)))
-$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD_DIR)/detail.odb,$(CTS_SETTINGS)))
+# A level may bring its own script for a stage, in its own folder
+stage_script = $(or $(wildcard flow/$(DESIGN)/$(1).tcl),flow/$(1).tcl)
+
+$(eval $(call layout_stage,cts,$(call stage_script,cts),$(BUILD_DIR)/detail.odb,$(CTS_SETTINGS)))
 $(eval $(call layout_stage,groute,flow/global_route.tcl,$(BUILD_DIR)/cts.odb,$(ROUTE_SETTINGS)))
 $(eval $(call layout_stage,route,flow/detail_route.tcl,$(BUILD_DIR)/groute.odb,$(ROUTE_SETTINGS)))
 $(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb,$(ROUTE_SETTINGS)))
@@ -85,7 +91,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/merge_gds.py
 # $(1): folder, $(2): database, $(3): parasitics or nothing
 define partition_views
 $(BUILD_DIR)/$(1).hash: FORCE $(2) $(3)
-	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl flow/abstract.tcl $(2) $(3) $(SDC_FILE),)
+	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) flow/abstract.tcl $(2) $(3) $(SDC_FILE),)
 
 $(BUILD_DIR)/$(1)/$(DESIGN).lef: $(BUILD_DIR)/$(1).hash
 	@for corner in SS TT FF; do \

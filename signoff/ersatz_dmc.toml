@@ -41,8 +41,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_ns = [0.030, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.030, 0.030]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

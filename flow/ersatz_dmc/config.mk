@@ -28,15 +28,17 @@ export EQUIV_CLOCKS         = clk_mc pclk
 # FLOORPLAN
 # A west strip for the AXI and APB ports and their logic, then two rows of
 # four partitions around a band of memories. The die follows from the
-# partition's size and the top's cell area.
+# partition's size and the top's cell area. The gaps above, between and
+# below the memory rows carry the spine's horizontal wires, and the units
+# named in WEST_UNITS are held to the west strip.
 FLOORPLAN_VARIABLES = TOP_EDGE_GAP TOP_WEST_STRIP TOP_UTILIZATION TOP_CHANNEL MACRO_GAP \
                       MACRO_BANK_CHANNEL MACRO_ROW_HALO CORE_MARGIN WEST_PINS CENTRE_PIN
 export TOP_EDGE_GAP       = 6
 export TOP_WEST_STRIP     = 70
 export TOP_UTILIZATION    = 55
-export TOP_CHANNEL        = 10
-export MACRO_GAP          = 5.4
-export MACRO_BANK_CHANNEL = 22
+export TOP_CHANNEL        = 12
+export MACRO_GAP          = 21.6
+export MACRO_BANK_CHANNEL = 40
 export MACRO_ROW_HALO     = 2
 export CORE_MARGIN        = 0.54
 export WEST_PINS          = axi0_* axi1_* apb_* scan_* test_mode clk_mc rst_mc_n pclk preset_n
@@ -68,9 +70,10 @@ export SCAN_ROW_BIN     = 2.7
 # PLACEMENT
 # Setup is repaired before legalization (margin in ps), since synthesis
 # sizes the top without the partitions' timing models.
-PLACE_VARIABLES = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED \
+PLACE_VARIABLES = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED WEST_UNITS TOP_WEST_STRIP TOP_EDGE_GAP \
                   SETUP_REPAIR_PASSES SETUP_REPAIR_MARGIN
 export PLACE_DENSITY       = 0.60
+export WEST_UNITS          = u_axi?.out_* u_axi?.skid_* u_axi?.head_* u_axi?.aw_* u_axi?.ar_* u_axi?.b_* u_axi?.bvalid* u_axi?.*ready_q*
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export PLACE_SEED          = 1
@@ -79,12 +82,13 @@ export SETUP_REPAIR_MARGIN = 20
 
 # CLOCK TREE
 # One clk_mc tree from the west port over the top's registers, clock gates
-# and the eight partitions' clock pins. The tree builder balances each
-# partition pin against its model's internal insertion of about 240 ps at SS.
-# The memories' clock pins are taken off clk_mc while the tree is built and
-# then joined to the nearest register leaf net.
+# and the eight partitions' clock pins, which the tree builder clocks early
+# by their views' internal insertion. The memories join the tree after the
+# build, each on a buffer beside the nearest buffer above the register
+# leaves.
 CTS_VARIABLES = PARTITION_VIEWS FORWARDED_CLOCK_PORT MEMORY_CELLS MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
-                CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+                CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW SETUP_MARGIN HOLD_MARGIN \
+                MEMORY_CLOCK_BUFFER
 export PARTITION_VIEWS
 export FORWARDED_CLOCK_PORT = dfi*_clk
 export MEMORY_CELLS         = fakeram7_64x256 fakeregfile_128x64
@@ -96,6 +100,7 @@ export CLOCK_MAX_SKEW       = 40
 export CLOCK_MAX_SLEW       = 60
 export SETUP_MARGIN         = 10
 export HOLD_MARGIN          = 5
+export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 
 # ROUTING
 # Signals on M2 to M7, over the partitions on M7 and on the third of the M6

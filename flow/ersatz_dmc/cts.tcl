@@ -1,5 +1,4 @@
 source flow/common.tcl
-source flow/ersatz_dmc/timing.tcl
 read_corner_views
 read_db $::env(STAGE_INPUT)
 read_constraints
@@ -8,23 +7,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_net [$block findNet clk_mc]
 
 # MEMORY CLOCK PINS
-# The tree builder puts the memories on the partitions' tree, which it
-# clocks about 240 ps early for their internal insertion. The memories have
-# none, so their clock pins leave clk_mc for the build.
+# The memories leave clk_mc while the tree is built, so that the tree builder
+# does not balance them with the registers, and join it afterwards on a
+# branch of their own.
 set memory_pins {}
-set register_pins {}
 foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[lsearch -exact $::env(MEMORY_CELLS) $master] >= 0} {
+  if {[lsearch -exact $::env(MEMORY_CELLS) [[[$iterm getInst] getMaster] getName]] >= 0} {
     lappend memory_pins $iterm
-  } elseif {[string match "*DFF*" $master] || [string match "SDF*" $master]} {
-    lappend register_pins $iterm
   }
 }
 foreach iterm $memory_pins {
@@ -33,29 +28,81 @@ foreach iterm $memory_pins {
 puts "memory clock pins off clk_mc: [llength $memory_pins]"
 
 # TREE
+# The tree builder balances the partitions' clock pins against their views'
+# internal insertion.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)
 
-# Each memory clock pin joins the leaf net of the nearest ungated register.
+# MEMORY BRANCHES
+# Each memory gets a buffer beside the nearest buffer one level above the
+# register leaves, fed from that buffer's input. The memory is then clocked
+# about one leaf buffer's delay, some 20 ps, ahead of the registers around
+# it, which eases the hold of its inputs and gives its read data the time.
+proc is_register {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[$iterm isInputSignal] && ([string match "*DFF*" $master] || [string match "SDF*" $master])}]
+}
+proc is_buffer {inst} {
+  return [string match "BUF*" [[$inst getMaster] getName]]
+}
+
+set upper_buffers {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![is_buffer $inst] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set drives_registers 0
+  foreach sink [[$output getNet] getITerms] {
+    if {[is_register $sink]} {
+      set drives_registers 1
+      break
+    }
+  }
+  if {!$drives_registers} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+      dict set upper_buffers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+if {[dict size $upper_buffers] == 0} {
+  error "clock tree: no buffer above the register leaves"
+}
+
+set memory_buffer [$db findMaster $::env(MEMORY_CLOCK_BUFFER)]
+set index 0
 foreach iterm $memory_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach register $register_pins {
-    lassign [[$register getInst] getLocation] rx ry
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+  foreach buffer [dict values $upper_buffers] {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $register
+      set best $buffer
       set best_distance $distance
     }
   }
-  set leaf [$best getNet]
-  $iterm connect $leaf
-  puts [format "memory clock: %s/%s on %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$leaf getName] [expr {$best_distance / double($dbu)}]]
+  set inst [odb::dbInst_create $block $memory_buffer memory_clock_$index]
+  lassign [$best getLocation] bx by
+  $inst setLocation $bx $by
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block memory_clock_${index}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$best findITerm A] getNet]
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "memory clock: %s/%s beside %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr index
 }
+detailed_placement
+global_connect
 
 # TIMING REPAIR
 read_built_constraints

@@ -62,3 +62,40 @@ proc read_built_constraints {} {
     set_input_delay -clock $clock 0 [get_ports $name]
   }
 }
+
+# WEST STRIP UNITS
+# The AXI ports, their read return and the register block stand in the west
+# strip, one registered hop from every column. Left to itself, the placer
+# spreads them along the band, where their wires cross the spine. The group
+# is formed after the scan flip-flops are swapped in, which makes new
+# instances.
+proc place_groups {} {
+  if {[llength $::env(WEST_UNITS)] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set strip_east [expr {$::env(TOP_WEST_STRIP) * $dbu}]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq [[ord::get_db] findMaster $::env(PARTITION_NAME)]} {
+      set strip_east [expr {min($strip_east, [lindex [$inst getLocation] 0] - $::env(TOP_EDGE_GAP) * $dbu)}]
+    }
+  }
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block west_strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] [$core yMin] [expr {round($strip_east)}] [$core yMax]
+  set group [odb::dbGroup_create $region west_strip]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::env(WEST_UNITS) {
+      if {[string match $pattern $name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "west strip: $members cells up to x = [expr {$strip_east / double($dbu)}] um"
+}
