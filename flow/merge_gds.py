@@ -45,5 +45,8 @@ missing = sorted(used & macros - replaced)
 if missing:
     raise SystemExit(f"no drawn layout for {len(missing)} cells, such as {missing[0]}")
 
-layout.write(out_file)
+# No time stamps, so that the same layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"{out_file}: {len(replaced)} cells from the libraries, top cell {top.name}")
