@@ -19,10 +19,10 @@ set limits [sta::max_slew_violation_count]
 puts [format "routed: setup %.1f ps at SS, hold %.1f ps, %d slew violations" $setup $hold $limits]
 
 # REPAIR ROUND
-# Only where something misses. Every cell is noted before the repair, and
+# Only where something misses, and where the level asks for it. Every cell is noted before the repair, and
 # the wires of each net whose pins were added, moved or resized are taken
 # out, so that the router joins them again and leaves the rest as it is.
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0 || $limits > 0)} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]

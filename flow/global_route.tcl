@@ -22,7 +22,9 @@ report_corners groute_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(GROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion.rpt
@@ -35,9 +37,10 @@ report_clock_skew > $build_dir/reports/groute_skew.rpt
 save_stage
 
 # Detailed routing follows only where setup is nearly met and hold is met:
-# a wider miss is mended on the placement, where it is cheaper.
+# a wider miss is mended on the placement, where it is cheaper. A level
+# that leaves hold to the routed design is held to setup alone.
 set setup [worst_slack -max -corner ss]
 set hold [tcl::mathfunc::min {*}[lmap corner {ss tt ff} { worst_slack -min -corner $corner }]]
-if {$setup < $::env(ROUTE_LEAST_SETUP) || $hold < 0} {
+if {$setup < $::env(ROUTE_LEAST_SETUP) || ($::env(GROUTE_HOLD_REPAIR) && $hold < 0)} {
   error [format "global route: setup %.1f ps, hold %.1f ps; not routed in detail" $setup $hold]
 }

@@ -105,10 +105,15 @@ export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 # ROUTING
 # Signals on M2 to M7, over the partitions on M7 and on the third of the M6
 # tracks that each partition leaves free for the spine. Detailed routing
-# starts only within 5% of the clk_mc period of setup at SS.
+# starts only within 5% of the clk_mc period of setup at SS. Hold is not
+# repaired on global routes or in the repair round: on global routes it
+# wanted 13,000 buffers, whose incremental route overflowed (run 012), so
+# this pass leaves hold misses open rather than not routing.
 ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP \
-                  ROUTE_ITERATIONS ROUTE_SEED
+                  ROUTE_ITERATIONS ROUTE_SEED GROUTE_HOLD_REPAIR ECO_REPAIR
 export ROUTING_ADJUSTMENT = 0.2
 export ROUTE_LEAST_SETUP  = -55
 export ROUTE_ITERATIONS   = 64
+export GROUTE_HOLD_REPAIR = 0
+export ECO_REPAIR         = 0
 export ROUTE_SEED         = 1
