@@ -98,7 +98,12 @@ ports                  level      clock               inputs                    
 ``dfi_``, ``dfiN_``    both       ``clk_dfi_out`` at  arrive 150 to 1,000 ps     valid 890 ps before the
                                   ``dfi_clk``         after the edge             next edge, held 60 ps
 inner edge             partition  clk_mc              half the period (555 ps)   half the period (555 ps)
+``scan_``              top        clk_mc, pclk (72)   30 ps                      0 ps
 ====================== ========== =================== ========================== ==========================
+
+The top's scan pins carry no data in this mode. They get the whole period so that they stay
+constrained, since the partitions' chains cross the top as feedthroughs of up to 500 um. Shift
+mode times them at 100 MHz.
 
 AXI and APB budgets count from the mean clock arrival at the port registers. DFI budgets count
 from the forwarded clock at the ``dfi_clk`` pin. The inner-edge budget is derived under
@@ -415,21 +420,33 @@ The top is about 510 by 265 um:
 * band: a write-buffer macro row and a reorder-buffer macro row, 2 x 46.8 um, with 3.0 um between
 
 The channels between partitions are 10 um, within the specification's 12 um. The 45-um west
-strip holds the AXI and APB ports and their logic. The first placement of the top (79,000 cells
-of its own against the planned 18,000) needed a 70-um strip, and the die grew to 569.8 x 277.6
-um (flow/ersatz_dmc/config.mk). The arrangement is unchanged.
+strip holds the AXI and APB ports and their logic.
+
+The planned outline did not route. Only M6 runs east and west over the memory rows, since the
+macros block M1 to M4, and the partitions leave a third of their M6 to the top, so the spine's
+horizontal wires need the lower layers in the gaps around the memory rows. Trials at placement
+and global route (runs/, run 010) set the outline that the layout now uses:
+
+* width: west strip 70 + four partitions 4 x 115.992 + three channels 3 x 12 + edge margin 6 =
+  575.856 um, on the site grid
+* height: edge margins 2 x 6 + two partition rows 2 x 77.76 + band 158.4 = 326.16 um
+* band: two macro rows of 46.8 um with gaps of 21.6 um below, between and above them
+* logic channel between the two macros of a bank: 40 um, so a column is 33.25 + 40 + 33.25 =
+  106.5 um wide and the gaps between columns are 21.5 um
+
+The port-facing registers of the two AXI ports (about 2,000 cells) are held to the west strip
+by a placement region. Left to itself, the placer set the read-data output registers up to
+240 um east of their ports.
 
 The band is divided into four columns, one under each pair of partitions on a pitch of
-117.03 um. Column k holds write-buffer bank k above reorder-buffer bank k. The two
+127.99 um. Column k holds write-buffer bank k above reorder-buffer bank k. The two
 ``fakeram7_64x256`` macros of a bank (33.25 x 46.8 um, pins on one long edge on M4) face each
-other with their pins across a 22-um logic channel, which holds the column's two bank units, so
-a column is 33.25 + 22 + 33.25 = 88.5 um wide. The 28.5-um gaps between columns carry the spine's
-drops, and the two ``fakeregfile_128x64`` macros (8.36 x 33.6 um) stand in the gaps between
-columns 0 and 1 and between 2 and 3.
+other with their pins across the logic channel, which holds the column's two bank units. The
+gaps between columns carry the spine's drops, and the two ``fakeregfile_128x64`` macros (8.36 x
+33.6 um) stand in the gaps between columns 0 and 1 and between 2 and 3.
 
-The band's logic channels hold 4 x 22 x 96.6 = 8,500 um2, against about 1,000 um2 of cells per
-column for its holding and line registers and muxes (an estimate), so the top's size is set by
-the partitions and macros and not by its own cells.
+The reorder buffer's four banks pass the return buses along as a chain from bank 3 to bank 0,
+each adding its own half-line, so that no more than 512 return wires cross a column boundary.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -490,10 +507,12 @@ Clock tree
 
 The partition's whole clk_mc tree starts at the divider site, behind the matched gate, so every
 sink of both clocks, the crossing registers included, lands at the ordinary clk_mc insertion.
-The top's tree runs a trunk along the band's centre line from the west, and each column taps it
-for its two partitions, its macros and its bank units. The far column sets the insertion and the
-nearer ones are padded to it. The top balances its own registers against the partitions'
-internal insertion, read from their timing views.
+At the top the tree builder grows one clk_mc tree from the west port over the top's registers,
+clock gates and the eight partition pins, and clocks each partition pin early by the internal
+insertion that its timing view gives. The memories' clock pins leave clk_mc while the tree is
+built. Each then gets a buffer of its own beside the nearest buffer one level above the register
+leaves, fed from that buffer's input, so that it is clocked about one leaf buffer's delay ahead
+of the registers around it.
 
 =========================================== ========= =========
 insertion at SS                             clk_mc    clk_dfi
