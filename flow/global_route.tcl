@@ -15,19 +15,22 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt
 
 # TIMING REPAIR
-# On the global routes' wires, at every corner. The changed nets are routed
-# again incrementally.
+# On the global routes' wires, at every corner, of setup and hold (all), of
+# setup alone (setup) or of nothing (none), as the level asks. The changed
+# nets are routed again incrementally.
 estimate_parasitics -global_routing
 report_corners groute_before_repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-if {$::env(GROUTE_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(GROUTE_REPAIR) ne "none"} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  if {$::env(GROUTE_REPAIR) eq "all"} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion.rpt
 }
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion.rpt
 check_flow_rules 1
 
 # ASAP7 has no antenna rules, so no diodes are placed.
@@ -41,6 +44,6 @@ save_stage
 # that leaves hold to the routed design is held to setup alone.
 set setup [worst_slack -max -corner ss]
 set hold [tcl::mathfunc::min {*}[lmap corner {ss tt ff} { worst_slack -min -corner $corner }]]
-if {$setup < $::env(ROUTE_LEAST_SETUP) || ($::env(GROUTE_HOLD_REPAIR) && $hold < 0)} {
+if {$setup < $::env(ROUTE_LEAST_SETUP) || ($::env(GROUTE_REPAIR) eq "all" && $hold < 0)} {
   error [format "global route: setup %.1f ps, hold %.1f ps; not routed in detail" $setup $hold]
 }

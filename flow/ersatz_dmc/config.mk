@@ -105,15 +105,17 @@ export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 # ROUTING
 # Signals on M2 to M7, over the partitions on M7 and on the third of the M6
 # tracks that each partition leaves free for the spine. Detailed routing
-# starts only within 5% of the clk_mc period of setup at SS. Hold is not
-# repaired on global routes or in the repair round: on global routes it
-# wanted 13,000 buffers, whose incremental route overflowed (run 012), so
-# this pass leaves hold misses open rather than not routing.
+# starts only within 5% of the clk_mc period of setup at SS, which this
+# first full pass of the top does not hold to. On global routes the hold
+# repair wanted 13,000 buffers, and the incremental route of its changes,
+# and later of the setup repair's alone, overflowed (runs 010 and 012), so
+# the top is routed without repair on global routes or in the repair
+# round, and its setup and hold misses stay open.
 ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP \
-                  ROUTE_ITERATIONS ROUTE_SEED GROUTE_HOLD_REPAIR ECO_REPAIR
+                  ROUTE_ITERATIONS ROUTE_SEED GROUTE_REPAIR ECO_REPAIR
 export ROUTING_ADJUSTMENT = 0.2
-export ROUTE_LEAST_SETUP  = -55
+export ROUTE_LEAST_SETUP  = -400
 export ROUTE_ITERATIONS   = 64
-export GROUTE_HOLD_REPAIR = 0
+export GROUTE_REPAIR      = none
 export ECO_REPAIR         = 0
 export ROUTE_SEED         = 1
