@@ -60,10 +60,13 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # MEMORIES
 # The memories' supply pins are M4 rails across the macro. M5 straps over
-# each macro join them to the M6 straps of the band.
+# each macro join them to the M6 straps of the band. The straps keep 0.9 um
+# from the pin edge of a mirrored macro too: at an offset of 0.5 um the last
+# pair ended 2 nm from the signal pins of the mirrored halves, and the
+# router found no access to any of them.
 define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeregfile_128x64} -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
