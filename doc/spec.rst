@@ -440,9 +440,11 @@ by a placement region. Left to itself, the placer set the read-data output regis
 
 The band is divided into four columns, one under each pair of partitions on a pitch of
 127.99 um. Column k holds write-buffer bank k above reorder-buffer bank k. The two
-``fakeram7_64x256`` macros of a bank (33.25 x 46.8 um, pins on one long edge on M4) face each
-other with their pins across the logic channel, which holds the column's two bank units. The
-gaps between columns carry the spine's drops, and the two ``fakeregfile_128x64`` macros (8.36 x
+``fakeram7_64x256`` macros of a bank (33.25 x 46.8 um, pins on the west long edge on M4) stand
+either side of the logic channel, which holds the column's two bank units. The plan had the
+west macro mirrored, so that both faced the channel, but the router found no access to any
+pin of a mirrored macro (run 012), so both keep the macro's own orientation and the west
+macro's pins face the gap to the next column. The gaps between columns carry the spine's drops, and the two ``fakeregfile_128x64`` macros (8.36 x
 33.6 um) stand in the gaps between columns 0 and 1 and between 2 and 3.
 
 The reorder buffer's four banks pass the return buses along as a chain from bank 3 to bank 0,
@@ -672,8 +674,8 @@ partition cell area after synthesis        4,400 um2               5,144 um2 (ru
 partition core                             107.03 x 71.28 um       114.9 x 76.7 um at 58.4% (run 001)
 partition utilization after routing        under 75%               72% (run 003)
 ``WRITE_QUEUE_DEPTH``                      24                      16
-top cells of its own                       18,000                  73,882 (first synthesis after the
-                                                                   return-path change)
+top cells of its own                       18,000                  81,384 (synthesis of commit
+                                                                   278fe8e)
 clk_mc insertion inside a partition        300 ps                  231 to 253 ps at SS (run 005)
 clk_mc skew inside a partition             25 ps                   27.9 ps (run 005)
 clk_dfi insertion and skew, partition      550 ps, 80 ps           234 to 242 ps, 11 ps (run 005)
@@ -681,9 +683,27 @@ hold buffers, partition                    under 8% of cell area   1.2% (run 003
 SLVT share, partition                      under 32%               4.6% (run 003)
 partition setup and hold                   met                     +65.7 ps at SS, +5.3 ps at FF
                                                                    (run 005)
-throughput, workload run                   115.0 GB/s              43.63 GB/s (testbench, workload)
+throughput, workload run                   115.0 GB/s              43.21 GB/s (testbench, workload,
+                                                                   commit 278fe8e)
 top timing, IR drop, clocks across block   as the limits           pending: the top is not routed
 ========================================== ======================= ===================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 278fe8e, the last change that a report called for (the chained
+return buses, run 010). A later RTL change needs a reason from a report, a review or a failing
+test, and names it. The outlines are fixed with it:
+
+============= ======================================= ===========================================
+level         die                                     core
+============= ======================================= ===========================================
+partition     115.992 x 77.760 um, 3:2                114.912 x 76.680 um, 58.4% starting
+                                                      utilization (run 001)
+top           575.856 x 326.160 um                    the die less 0.54 um at each edge
+============= ======================================= ===========================================
+
+The top's outline is derived under `Top outline`_.
 
 Open points
 -----------

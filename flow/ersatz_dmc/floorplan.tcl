@@ -116,10 +116,11 @@ dict for {number inst} $partitions {
 }
 
 # MEMORIES
-# In column k, the two halves of write-buffer bank k face each other across
+# In column k, the two halves of write-buffer bank k stand either side of
 # the logic channel that holds the bank's units, with reorder-buffer bank k
-# below them. The west half is mirrored so that its pins, on the macro's
-# west edge, face the channel.
+# below them. Both keep the macro's own orientation, with the pins on the
+# west edge: mirrored, the west half's pins lay where the router found no
+# access to any of them.
 set bank_channel $::env(MACRO_BANK_CHANNEL)
 set band_bottom [expr {$south_y + $partition_height}]
 set row_y [dict create \
@@ -130,7 +131,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set west_x [snap_x [expr {$centre - $bank_channel / 2 - $memory_width}]]
   set east_x [snap_x [expr {$centre + $bank_channel / 2}]]
   foreach buffer {wbuf rob} {
-    place_fixed [dict get $memories $buffer $bank a] $west_x [dict get $row_y $buffer] MY
+    place_fixed [dict get $memories $buffer $bank a] $west_x [dict get $row_y $buffer] R0
     place_fixed [dict get $memories $buffer $bank b] $east_x [dict get $row_y $buffer] R0
   }
 }
