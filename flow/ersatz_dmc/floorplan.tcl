@@ -116,11 +116,14 @@ dict for {number inst} $partitions {
 }
 
 # MEMORIES
-# In column k, the two halves of write-buffer bank k stand either side of
+# In column k, the two halves of write-buffer bank k face each other across
 # the logic channel that holds the bank's units, with reorder-buffer bank k
-# below them. Both keep the macro's own orientation, with the pins on the
-# west edge: mirrored, the west half's pins lay where the router found no
-# access to any of them.
+# below them. The west half is mirrored so that its pins, on the macro's
+# west edge, face the channel. The pins touch the macro's edge, and a via
+# onto one needs its landing outside the macro, so the mirrored half's
+# east edge stands 24 nm past the grid: its pins then have an M5 track
+# 12 nm inside that edge, as the unmirrored half's have inside its west
+# edge. On the grid itself the router found no access to any of them.
 set bank_channel $::env(MACRO_BANK_CHANNEL)
 set band_bottom [expr {$south_y + $partition_height}]
 set row_y [dict create \
@@ -128,10 +131,10 @@ set row_y [dict create \
   rob [snap_y [expr {$band_bottom + $gap}]]]
 for {set bank 0} {$bank < 4} {incr bank} {
   set centre [expr {[lindex $column_x $bank] + $partition_width / 2}]
-  set west_x [snap_x [expr {$centre - $bank_channel / 2 - $memory_width}]]
+  set west_x [expr {[snap_x [expr {$centre - $bank_channel / 2}]] + 0.024 - $memory_width}]
   set east_x [snap_x [expr {$centre + $bank_channel / 2}]]
   foreach buffer {wbuf rob} {
-    place_fixed [dict get $memories $buffer $bank a] $west_x [dict get $row_y $buffer] R0
+    place_fixed [dict get $memories $buffer $bank a] $west_x [dict get $row_y $buffer] MY
     place_fixed [dict get $memories $buffer $bank b] $east_x [dict get $row_y $buffer] R0
   }
 }
