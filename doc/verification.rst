@@ -94,7 +94,14 @@ DRAM model, in each channel:
   else,
 * in the runs that enable it, a PRE or PREA never closes a row while a read of it is queued,
   unless an entry of the channel is past the age cap or a refresh is forced, and every read
-  reaches the DRAM as an RD of its own.
+  reaches the DRAM as an RD of its own,
+* in the runs that enable it, the reads of one port to one row of one bank reach the DRAM in the
+  order of their AR handshakes, and the write visits likewise in AW order. Such requests are
+  equally ready, so the oldest must go first (doc/spec.rst, Scheduling, "First ready, then
+  oldest"). These runs never send a write to a line with a read outstanding or the reverse,
+  so no request waits on a hazard or is answered by a copy,
+* in the age order phase of the workload run, each channel's RDs and WRs in exactly the order
+  in which the requests arrived, every request past the age cap and equally ready.
 
 Every run ends by waiting until each write visit has reached the DRAM and comparing every byte
 that the run wrote with the DRAM model's contents.
@@ -126,9 +133,21 @@ outstanding.
        T_RCD + 4 cycles of the first
    * - workload
      - both ports, 512-byte INCR reads and writes offered equally and without back-pressure,
-       16 IDs each way, reads and writes in separate regions
+       16 IDs each way, reads and writes in separate regions. Then directed cases: a write to
+       bank 2 and a read of bank 6, a row conflict in banks 10 and 14 of channel 2 at T_RAS
+       26, a read hit in bank 14 behind a RD of its row that follows an ACT in bank 10, a
+       write behind a queued read of its line in channel 7 (the twentieth of twenty reads held
+       by T_RCD 63, and three more writes that fill the bank group's share), eight writes to
+       one bank group of channel 1 under a read stream, and an age order phase in channels 0,
+       1, 4 and 5: with AGE_CAP 1, T_WTR and T_RTW 4, a stream of 32 reads to bank 8 held back
+       by T_RAS 127, T_RP 63 and T_RCD 63 fills each read queue, then three writes to each of
+       banks 8 and 4 and four more reads
      - prints ``FIGURE throughput_gbps``: AXI bytes read and written over 4,000 cycles after
        1,500 of warm-up, divided by the window's time. The specification's goal is 115.0.
+       Arrival order throughout the traffic, no refresh forced, the read hit bound below,
+       the conflict bound of smoke, the held read's old bytes, at least five of the eight
+       one-group writes in the DRAM before the read stream ends, the exact order of the age
+       order phase
    * - reset_mc
      - TPHY_WRLAT and TRDDATA_EN at 31, random traffic, then a full-line write, a partial
        write, and ``rst_mc_n`` 3 cycles after the partial write's WR, in mid-traffic. An AW, W
@@ -159,11 +178,12 @@ outstanding.
        other channel of the column reuses write-buffer lines, and reads to two rows per bank
        in every channel
      - the loads' data, the partial load within 400 cycles, every race against the
-       scoreboard, row-hit protection (enabled for the read stream). Review findings 1, 2 and d.
+       scoreboard, row-hit protection and arrival order (enabled for the read stream). Review
+       findings 1, 2 and d.
    * - column_stream
      - both ports streaming aligned line reads, port 0 to channel k and port 1 to channel k + 4,
        for each column, then every channel with R back-pressure
-     - every beat against the scoreboard. Review finding 5.
+     - every beat against the scoreboard, arrival order. Review finding 5.
    * - bursts
      - a line filled by eight 8-byte INCR beats and read in the next cycle (T_RCD 63), then
        random narrow, unaligned, INCR, WRAP and FIXED bursts on 48 lines, partial strobes, 48
@@ -183,7 +203,7 @@ outstanding.
      - TPHY_WRLAT 8 and then 31, rows opened in four bank groups of channel 1, 48 full-line
        writes to them from both ports
      - at least 16 WRs in a row four cycles apart, each WR's data at its latency and with its
-       own visit. Review findings 3 and a.
+       own visit, arrival order. Review findings 3 and a.
    * - counterexamples
      - the ten cases of tests/cases/model_counterexamples.rst in turn, with AGE_CAP 255, each on
        rows of its own so that line A starts from its preset contents
@@ -218,7 +238,21 @@ A few figures are the bench's own, because the contract does not give them:
   gets 16 more cycles for its W beats and the write buffer, so its WR is due within 45
   cycles of the AW. The measured figures are 7, 24 and 29.
 * Under mixed traffic with T_REFIPB 120 the write drains come often enough that no refresh
-  should be forced. The run fails on the first forced one.
+  should be forced. The run fails on the first forced one. The workload run, at the reset
+  value of T_REFIPB, is held to the same rule.
+* The requests of one port reach a channel's intake in the order of their handshakes. The
+  contract states the order of arrival only for requests of one line and for the two ports in
+  one cycle, and the arrival order checks rest on this. The top takes one request a cycle from
+  each port's head, so nothing in it lets a later request of a port overtake an earlier one.
+* In the age order phase the writes are sent 24 cycles after the last read's AR, when every
+  read is queued and past the cap of 16 cycles, and the last reads 24 cycles after the last
+  write's B, when every write is. Without the waits a younger request may go before an
+  older one of the other direction that is not yet past the cap, which the rules allow. Both
+  banks change rows under the same timing, bank 4 one T_RRD later, so the reads are ready
+  first.
+* Under a read stream that never pauses, writes to one bank group drain only while that group's
+  share of the write queue is full, so all but the last three of them must reach the DRAM
+  before the stream ends.
 
 Not checked
 -----------
@@ -243,126 +277,119 @@ Not checked
 Results
 -------
 
-On commit 49ab6f3 all twelve runs pass in Verilator (36.5 s of CPU together) and in the
-four-state simulator. The workload run measures 43.21 GB/s. Coverage passed at 90% of lines
-and branches. The sign-off command's mutant check on the top caught 25 of 30 in its draw over
-all modules on commit e973f61 (26 needed), before the checks below were added, and it passed
-on the earlier top of commit 48a6c53.
+All twelve runs pass in Verilator and in the four-state simulator on this version of the bench.
+Verilator's CPU time on a shared machine moves by about 10% from one pass to the next. Run one
+after the other in the same minutes, the twelve runs took 31.9 s together against 35.3 s for
+the previous bench, and the workload run alone took 3.3 to 3.7 s against 3.0 s. The workload
+run measures 42.60 GB/s from the sign-off command's start of all ones and 43.63 GB/s in the
+four-state simulator.
 
-The top draw's survivors on commit e973f61, with no test written for them yet:
+Mutant verdicts
+~~~~~~~~~~~~~~~
 
-================================================ ===============================================
-place                                            change
-================================================ ===============================================
-request_intake.v:135 (u_channel7.u_intake)       bit 3 of the request column inverted in the
-                                                 read-queue address compare
-request_arbiter.v:155 (u_arb)                    'base != 0' stuck at 0 in the write count
-age_matrix.v:35 (u_channel4.u_age)               one age bit stuck at 0
-write_queue.v:99 (u_channel5.u_wrq)              bit 4 of an entry's line stuck at 0
-sync_reset.v:11 (u_channel2.u_clkdiv.u_dfi_sync) the clk_dfi reset synchronizer's output stuck
-                                                 at 1
-free_list.v:84 (u_rob free list 0)               the reset value of the port turn inverted
-bank_state.v:178 (u_channel6.u_banks)            bit 1 of the ACT count's decrement inverted
-read_queue.v:163 (u_channel4.u_rdq)              the age tick stuck at 1
-write_queue.v:148 (u_channel7.u_wrq)             the wait-entry compare inverted
-request_intake.v:199 (u_channel5.u_intake)       a bank-group select stuck at 1
-write_queue.v:131 (u_channel4.u_wrq)             one bit of an entry's age inverted
-================================================ ===============================================
+The sign-off command's mutant check, run on the unchanged draws before and after the checks
+above were added:
 
-Channel partition mutants
-~~~~~~~~~~~~~~~~~~~~~~~~~
+================================ ================ ================ ================
+draw                             bar              previous bench   this bench
+================================ ================ ================ ================
+``ersatz_dmc``, all modules      26 of 30         25               29
+``ersatz_dmc``, control logic    14 of 20         14               14
+``dmc_channel``, all modules     26 of 30         17               22
+``dmc_channel``, control logic   14 of 20         13               16
+================================ ================ ================ ================
 
-The sign-off command's draw on ``dmc_channel``, tested where it stands as ``dut.u_channel0``
-to ``u_channel7``, first caught 16 of 30 mutants over all modules (26 needed) and 13 of 20 in
-control logic (14 needed). We answered the survivors with the checks added to smoke, refresh
-and counterexamples above. Each caught row below was tried by hand on a scratch copy of the
-RTL with the change applied to every channel, and the run named in the last column fails on
-it. Of the survivors, 5, 19 and 20 were tried the same way against the new checks. The others
-were not, and their verdict is the command's on the earlier bench. All
-twelve runs pass on the unmutated RTL in Verilator, in 36.5 s of CPU together, of which
-counterexamples takes 10.9 s. The four-state simulator passes all twelve runs on this
-version of the bench too.
+The partition's sign-off configuration runs only the workload run, so the partition's draw is
+judged on that run alone. The directed cases at the end of the workload run exist for that
+reason, and the checks that smoke, refresh and counterexamples add do not count there.
+
+Top survivors
+~~~~~~~~~~~~~
+
+The workload run's directed cases catch four of the previous five survivors of the top's draw:
+the read-queue compare of entry 19 in channel 7 (the write behind a queued read), the write
+credit count of channel 1's bank group 1 (the one-group drain), the age bit of read entry 14
+against write entry 5 in channel 4, and bit 4 of write entry 10's line in channel 5 (both in
+the age order phase). The last of these is caught because the third write of bank group 2 in
+channel 5 happens to hold a write-buffer line with bit 4 set.
+
+======================================================= ==========================================
+place and change                                        reason
+======================================================= ==========================================
+sync_reset.v:11, u_channel2 clk_dfi reset synchronizer  the flip-flops it clears are already low,
+output stuck at 1                                       see mutant 7 of the partition below
+free_list.v:84, reset value of reorder-buffer free      not analysed
+list 0's port turn inverted
+bank_state.v:178, channel 6 bank 2's ACT count          not analysed
+decrement bit 1 inverted
+read_queue.v:163, channel 4's age tick stuck at 1 for   not analysed
+the aged flags
+write_queue.v:148, channel 7's wait-entry compare       not analysed
+inverted
+request_intake.v:199, channel 5's bank group 1 select   not analysed
+stuck at 1 for the write payload load
+write_queue.v:131, channel 4 write entry 14's age       not analysed
+bit 2 inverted
+======================================================= ==========================================
+
+The last six are in the control draw, which meets its bar with them.
+
+Partition survivors
+~~~~~~~~~~~~~~~~~~~
+
+Each survivor below was judged by the command on the workload run. Where a note below says
+"tried", the change was made on a scratch copy of the RTL in every channel and the run named
+was seen to pass with it.
 
 === ============================= ================================== ==========================
-no. place                         change                             now
+no. place                         change                             reason
 === ============================= ================================== ==========================
-4   command_scheduler.v:409       write entry 0 never ready for a    caught: smoke, a write to
-                                  column command in bank 2           bank 2 never reaches the
-                                                                     DRAM
-13  bank_state.v:181              bank 10's RD-to-PRE bound picks    caught: smoke, PRE one
-                                  T_RTP over a remaining T_RAS one   cycle inside T_RAS at
-                                  larger                             T_RAS 26, T_RTP 8
-14  bank_state.v:211              bank 6 never read-ready            caught: smoke, watchdog on
-                                                                     the read of bank 6
-23  command_scheduler.v:322       the refresh count's low bit        caught: refresh, REFPB
-                                  inverted each cycle                more than eight ahead of
-                                                                     due
-24  command_scheduler.v:417       write entry 13's readiness         caught: smoke, ACT inside
-                                  inverted                           T_RRD
-29  bank_state.v:116              tFAW slot tested with the wrong    slots 0 and 1 caught:
-                                  index                              refresh, no ACT held by
-                                                                     T_FAW or a forced refresh;
-                                                                     slots 2 and 3 survive
-90  command_scheduler.v:252       the aged-read flag held in reset   caught: refresh, reads
-                                  while running                      behind a drain wait 794
-                                                                     cycles (at most 275)
-100 bank_state.v:202              bank 14's T_RAS load with bit 5    caught: smoke, conflict
-                                  set                                RD 73 cycles after the
-                                                                     first (at most 46)
-101 command_scheduler.v:332       refresh PRE only when forced       caught: refresh, 29
-                                                                     forced under mixed traffic
-102 bank_state.v:236              bank 14's row register loaded on   caught: smoke, a read hit
-                                  every ACT but its own              in bank 14 takes 41 cycles
-                                                                     (at most 12)
-107 command_scheduler.v:249       writes favoured only while a read  caught: smoke, a lone WR
-                                  is aged                            287 cycles after its AW
-5   write_queue.v:130             write entry 12 never held behind   survives
-                                  an older read of its line
-6   request_intake.v:271          a released line number's bit 1     survives
-                                  inverted
-7   dfi_interface.v:81            ``dfi_cs_p0`` not reset            survives
-8   clock_gate.v:9                write-data clock gate always on    survives
-18  age_matrix.v:37               an age bit's clock gate enable     survives
-                                  inverted
-19  command_scheduler.v:272       read entry 9 left out of the       survives
+5   write_queue.v:130             write entry 12 never held behind   the write's read is made
+                                  an older read of its line          urgent and goes first
+6   request_intake.v:271          a released line number's bit 1     release order only, see
+                                  inverted                           below
+7   dfi_interface.v:81            ``dfi_cs_p0`` not reset            low before every
+                                                                     partition reset
+8   clock_gate.v:9                write-data clock gate always on    no rule for idle data
+18  age_matrix.v:37               an age bit's clock gate enable     read entries 23 and 28
+                                  inverted                           never meet in order
+19  command_scheduler.v:272       read entry 9 left out of the       timing only, no bound
                                   aged-read flag
-20  command_scheduler.v:376       read entry 13's urgency ignored    survives
-27  age_matrix.v:37               an age bit set to 0 where 1 is     survives
-                                  written
-96  bank_state.v:124              T_RRD counter's reset value 8      survives
-108 request_intake.v:199          write payload load select          survives
-                                  inverted
+20  command_scheduler.v:376       read entry 13's urgency ignored    timing only, no bound
+29  bank_state.v:116              tFAW slot 1 read as slot 3         refresh run only
+90  command_scheduler.v:252       the aged-read flag held in reset   refresh run only
+101 command_scheduler.v:332       refresh PRE only when forced       refresh run only
+102 bank_state.v:236              bank 14's row register loaded on   smoke only
+                                  every command but its own ACT
+108 request_intake.v:199          write entry 11's payload load      three writes per group
+                                  select inverted                    in the age order phase
 === ============================= ================================== ==========================
 
-Mutant 29's text does not say which of the four unrolled slots it hits, so we tried each
-slot on its own. With slot 2 or 3 every run passes, and the channel's ACT count under the
-T_FAW 40 misses falls only from 176 to about 150, which no check bounds. With these changes 21
-or 22 of the 30 are caught over all modules, depending on that slot, and 18 of the 20 in
-control logic. The control bar is met and the bar over all modules is not. Mutant 9
-(``sync_reset.v:11``) was already judged equivalent by the command.
-
-The survivors that remain, and why:
-
-* 5. In the ``load_stores_in_drain`` case, now also run in bank 12, the queued read still
-  issues before the write, because a write that enters behind a queued read of its line makes
-  that read urgent. The hold only matters when the read cannot issue first, and no run builds
-  that case.
-* 19 and 20. Only one read-queue entry is affected. With the ten reads behind a drain in the
-  refresh run, the timing of every read is the same as on the unmutated RTL. A test needs
-  entry 9 or 13 to be the only aged or urgent read while the other entries are held, which we
-  have not built.
-* 6. Not analysed. No run shows a wrong line or a lost buffer line with it.
-* 7. After a reset in traffic, no command has issued for 96 cycles when clk_dfi stops, so the
-  last edge already loads a 0. The difference can only show at power-on, before the quiet
-  checks start at cycle 100, and the specification gives no state for the DFI outputs in the
-  first cycles of the power-on reset.
-* 8. The gate only changes ``dfi_wrdata`` and ``dfi_wrdata_mask`` while ``dfi_wrdata_en`` is
-  low. The contract does not say that they hold there, so the bench does not check it.
-* 18 and 27. Each corrupts one bit of the age matrix, which we expect to swap the order of
-  one pair of entries. The bench has no oldest-first check on individual picks.
-* 96. T_RRD after reset starts at 8 rather than 0, but the recovery waits at least 80 cycles
-  for the register copy before its first ACT or REFPB, so nothing at the ports changes.
-* 108. Not analysed. No run shows a wrong write address or data with it.
+* 5. A write that enters behind a queued read of its line makes that read urgent, so the read
+  goes first whenever it is ready. The hold only matters when the read is not ready and the
+  write is, for example behind T_WTR, and no run builds that case with the write in entry 12.
+* 6. Not tried. We expect that the wrong line of a pair is released and its partner later in
+  its place, so that every line is still freed once. A line would then be reused early only
+  when the free list is nearly empty, and no run fills a write-buffer bank to that point.
+* 7. The command's run starts from all ones and passes, so the flip-flop is low by the time
+  the quiet checks begin, and after a reset in traffic no command has issued for 96 cycles
+  when clk_dfi stops. The top's mutant 19, the output of the synchronizer that clears it held
+  high, was tried in every channel and passes copy_latency from zeros, all ones and random
+  starts.
+* 8. The gate changes ``dfi_wrdata`` and ``dfi_wrdata_mask`` only while ``dfi_wrdata_en`` is
+  low. doc/interface.rst does not say that they hold there.
+* 18. Entry 28 must be queued and older while entry 23 is taken again. The read queue only
+  refills an entry about 25 cycles after its RD, by which time every later entry of the first
+  fill has issued, so the two never meet in that order.
+* 19 and 20. One read-queue entry's aged or urgent flag only changes when a read waits, with
+  no bound in the contract. A test needs entry 9 or 13 to be the only aged or urgent read while
+  the other entries are held.
+* 29 (slots 0 and 1), 90 and 101 were caught by hand by the refresh run, and 102 by smoke, on
+  the previous bench. The partition's configuration does not run them. The read hit in bank
+  14 at the end of the workload run does not show 102 in the command's run, and we have not
+  found why.
+* 108. The write queue's fourth entry of bank group 2 is taken only when four writes of the
+  group wait together. The age order phase sends three, so that no drain starts.
 
 Running
 -------
@@ -384,6 +411,7 @@ plusarg    effect
 +errors=N  stop after N errors (20 by default)
 +cases=M   counterexamples only: run the cases whose bits are set in the hex mask M, with
            bit 0 for ``copy_races_release`` and bit 9 for ``copy_with_read_issue``
++trace=N   print every command that channel N's DRAM model decodes
 ========== ==============================================================================
 
 The sign-off configuration's bench takes ``dmc_tb`` with the files of ``BENCH_SOURCES`` in

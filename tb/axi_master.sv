@@ -152,6 +152,7 @@ module axi_master #(
 
     if (awvalid && awready) begin
       model.on_aw(aw_current, handshake);
+      foreach (aw_current.visits[index]) order_arrived(PORT, 1, aw_current.visits[index].line);
       aw_current = null;
     end
 
@@ -174,6 +175,7 @@ module axi_master #(
       if (row_check) begin
         foreach (ar_current.reads[index]) pending_read_ar[ar_current.reads[index].line].push_back(handshake);
       end
+      foreach (ar_current.reads[index]) order_arrived(PORT, 0, ar_current.reads[index].line);
       ar_current = null;
     end
 

@@ -396,6 +396,8 @@ package dmc_bench_pkg;
   channel_stats stats [8];
   int           dram_phase [8];           // 0 power-on, 1 quiet, 2 waiting for PREA, 3 recovery refreshes, 4 running
 
+  int trace_channel = -1;                 // +trace=N prints the commands of channel N
+
   // PHY read latency in clk_dfi cycles after the second rddata_en cycle, and a random extra delay; the two add to at most 6
   int phy_read_latency = 2;
   int phy_read_jitter = 2;
@@ -405,6 +407,63 @@ package dmc_bench_pkg;
   bit     row_check;
   int     queue_delay = 16;               // cycles after AR by which a read is taken as queued in its channel
   longint pending_read_ar [line_t][$];
+
+  // ARRIVAL ORDER CHECKS
+  // With order_check set, the reads of one port to one row of one bank reach the DRAM in the order of their AR
+  // handshakes, and the write visits likewise in AW order. The runs that set it send no write to a line with a read
+  // outstanding and no read to a line with a write outstanding, so no request waits on a hazard or is copied.
+  bit    order_check;
+  line_t order_queue [longint][$];
+
+  // With sequence_check set, every RD and WR of a channel must match the head of its expected sequence
+  bit    sequence_check;
+  bit    sequence_write [8][$];
+  line_t sequence_line [8][$];
+
+  function automatic longint order_key(int port, bit write, line_t line);
+    return {port[0], write, line[29:8], line[2:0]};
+  endfunction
+
+  function automatic void order_arrived(int port, bit write, line_t line);
+    if (order_check) order_queue[order_key(port, write, line)].push_back(line);
+  endfunction
+
+  // The older request that the column command for line passed, as text, or an empty string
+  function automatic string order_passed(bit write, line_t line);
+    longint key;
+    int     late_port = -1;
+    int     late_index;
+    string  passed;
+    for (int port = 0; port < 2; port++) begin
+      key = order_key(port, write, line);
+      if (!order_queue.exists(key)) continue;
+      foreach (order_queue[key][index]) begin
+        if (order_queue[key][index] != line) continue;
+        if (index == 0) begin
+          void'(order_queue[key].pop_front());
+          return "";
+        end
+        if (late_port < 0) begin
+          late_port = port;
+          late_index = index;
+        end
+        break;
+      end
+    end
+    if (late_port < 0) return "";
+    key = order_key(late_port, write, line);
+    passed = $sformatf("%s of %s (port %0d)", write ? "write" : "read", line_text(order_queue[key][0]), late_port);
+    order_queue[key].delete(late_index);
+    return passed;
+  endfunction
+
+  function automatic void clear_order();
+    order_queue.delete();
+    foreach (sequence_line[channel]) begin
+      sequence_write[channel].delete();
+      sequence_line[channel].delete();
+    end
+  endfunction
 
   // SET-UP
 

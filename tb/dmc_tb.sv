@@ -240,6 +240,7 @@ module dmc_tb;
     foreach (test_name[index]) seed = seed * 31 + test_name[index];
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", error_limit));
+    void'($value$plusargs("trace=%d", trace_channel));
     seed_random(seed);
     $display("test %s, seed %0d, clk_mc period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
@@ -456,6 +457,7 @@ module dmc_tb;
     $display("rst_mc_n falls in cycle %0d (%0.3f ns)", cycle, $realtime);
     model.drop_all();
     pending_read_ar.delete();
+    clear_order();
   endtask
 
   // Requests queued before the call are driven in the first cycle after the release
@@ -520,7 +522,7 @@ module dmc_tb;
 
     lone_commands();
     every_bank();
-    conflict_timing();
+    conflict_timing(24, 29);
     drain_and_check();
   endtask
 
@@ -547,7 +549,7 @@ module dmc_tb;
 
   // Row conflicts in banks 10 and 14 of channel 2 over a range of T_RAS, with an even T_RTP. The second RD follows the
   // first by the later of T_RAS and T_RTP, then T_RP and T_RCD, and the DRAM model checks the PRE at its exact bound.
-  task automatic conflict_timing();
+  task automatic conflict_timing(int first_ras, int last_ras);
     int       banks[2] = '{10, 14};
     axi_burst first;
     axi_burst second;
@@ -557,7 +559,7 @@ module dmc_tb;
     int       rcd;
     int       bound;
     set_register(T_RTP, 8);
-    for (int ras = 24; ras <= 29; ras++) begin
+    for (int ras = first_ras; ras <= last_ras; ras++) begin
       set_register(T_RAS, ras);
       wait_landed();
       foreach (banks[index]) begin
@@ -673,8 +675,10 @@ module dmc_tb;
     longint bytes;
     real    start_time;
     real    elapsed;
+    int     forced;
     cycle_limit = 14000;
     power_on_reset();
+    order_check = 1;
     fork
       workload_port(0);
       workload_port(1);
@@ -693,7 +697,154 @@ module dmc_tb;
     end
     $display("FIGURE throughput_gbps %0.2f", bytes / elapsed);
     stop_traffic = 1;
+    wait_idle();
+    order_check = 0;
+    clear_order();
+    foreach (stats[channel]) forced += stats[channel].forced_refreshes;
+    if (forced != 0) report_error($sformatf("%0d refreshes were forced under the workload, whose write drains come often", forced));
+    bank_spot_checks();
+    write_behind_read();
+    one_group_drain();
+    age_order(18'h3A5);
     drain_and_check();
+  endtask
+
+  // A write to bank 2 and a read of bank 6 on idle channels, a row conflict in banks 10 and 14 of channel 2, and then a
+  // read hit in bank 14 behind a RD of that row that follows an ACT in bank 10
+  task automatic bank_spot_checks();
+    axi_burst burst;
+    longint   waited;
+    burst = new_burst(0, 1, 2, address_of_line(line_at(0, 2, 18'h3D0, 0)), 15, 5, BURST_INCR);
+    fill_write(burst, 0);
+    send(burst);
+    wait_write(burst);
+    burst = new_burst(1, 0, 6, address_of_line(line_at(0, 6, 18'h3D0, 0)), 15, 5, BURST_INCR);
+    send(burst);
+    wait_read(burst);
+    wait_written();
+    conflict_timing(26, 26);
+    burst = read_line(0, 10, line_at(2, 10, 18'h7A2 + 2 * 26, 0));
+    wait_read(burst);
+    burst = read_line(0, 14, line_at(2, 14, 18'h7A1 + 2 * 26, 5));
+    wait_read(burst);
+    burst = read_line(0, 14, line_at(2, 14, 18'h7A1 + 2 * 26, 6));
+    wait_read(burst);
+    check_latency("read hit", burst.handshake_cycle, line_at(2, 14, 18'h7A1 + 2 * 26, 6), 0, HIT_ALLOWANCE, waited);
+  endtask
+
+  // AGE ORDER
+  localparam int AGE_ORDER_CHANNELS[4] = '{0, 1, 4, 5};
+
+  // With AGE_CAP 1 an entry is past the cap 17 cycles after it enters, and with T_WTR and T_RTW at the column spacing
+  // the reads and writes of open rows are ready in the same cycles. Each channel must then serve them in arrival order.
+  // Reads at the reset timing first open banks 8 and 4 alike. Under T_RAS 127, T_RP 63 and T_RCD 63 a read of another
+  // row in each bank then holds the first RD of a stream of 32 reads to bank 8 back for about 250 cycles, which fills
+  // the read queue. Three writes to each of banks 8 and 4 follow 24 cycles after the last read's AR, and four more
+  // reads 24 cycles after the last write's B. Port 0 serves channels 0 and 1 and port 1 channels 4 and 5 with 128-byte
+  // bursts, so that each channel takes a read every other cycle. Three writes fill no bank group's share, so no drain
+  // starts and no refresh is placed.
+  task automatic age_order(int row);
+    axi_burst reads[$];
+    axi_burst writes[$];
+    int       left;
+    age_order_burst(reads, 0, 8, row + 2, 0);
+    age_order_burst(reads, 0, 4, row + 2, 0);
+    foreach (reads[index]) wait_read(reads[index]);
+    set_register(AGE_CAP, 1);
+    set_register(T_WTR, 4);
+    set_register(T_RTW, 4);
+    set_register(T_RCD, 63);
+    set_register(T_RP, 63);
+    set_register(T_RAS, 127);
+    wait_landed();
+    sequence_check = 1;
+
+    age_order_burst(reads, 0, 8, row + 1, 0);
+    age_order_burst(reads, 0, 4, row + 1, 0);
+    for (int index = 0; index < 32; index++) age_order_burst(reads, 0, 8, row, index % 28);
+    while (reads[$].handshake_cycle < 0) @(posedge clk_mc);
+    wait_cycles(24);
+    for (int column = 28; column < 31; column++) begin
+      age_order_burst(writes, 1, 8, row, column);
+      age_order_burst(writes, 1, 4, row, column);
+    end
+    foreach (writes[index]) wait_write(writes[index]);
+    wait_cycles(24);
+    for (int column = 0; column < 4; column++) age_order_burst(reads, 0, 8, row, column);
+    foreach (reads[index]) wait_read(reads[index]);
+    wait_written();
+
+    sequence_check = 0;
+    foreach (sequence_line[channel]) left += sequence_line[channel].size();
+    if (left != 0) report_error($sformatf("%0d requests of the age order phase never reached the DRAM as their own command", left));
+    clear_order();
+    set_register(T_RCD, REGISTER_RESET[T_RCD]);
+    set_register(T_RP, REGISTER_RESET[T_RP]);
+    set_register(T_RAS, REGISTER_RESET[T_RAS]);
+    set_register(T_WTR, REGISTER_RESET[T_WTR]);
+    set_register(T_RTW, REGISTER_RESET[T_RTW]);
+    set_register(AGE_CAP, REGISTER_RESET[AGE_CAP]);
+    wait_landed();
+  endtask
+
+  // One line in each of channels 0, 1, 4 and 5: port 0 takes the first two and port 1 the others
+  task automatic age_order_burst(ref axi_burst bursts[$], input bit write, input int bank, input int row, input int column);
+    for (int port = 0; port < 2; port++) begin
+      bursts.push_back(new_burst(port, write, column % 16, address_of_line(line_at(4 * port, bank, row, column)), 3, 5,
+                                 BURST_INCR));
+      if (write) fill_write(bursts[$], 0);
+      send(bursts[$]);
+    end
+    if (!sequence_check) return;
+    foreach (AGE_ORDER_CHANNELS[index]) begin
+      sequence_write[AGE_ORDER_CHANNELS[index]].push_back(write);
+      sequence_line[AGE_ORDER_CHANNELS[index]].push_back(line_at(AGE_ORDER_CHANNELS[index], bank, row, column));
+    end
+  endtask
+
+  // A write behind a queued read of its line, in a drain. Twenty reads wait for T_RCD 63 in channel 7, and the write
+  // of the last one's line and three more writes fill the bank group's share of the write queue. The read must still
+  // return the old bytes.
+  task automatic write_behind_read();
+    axi_burst reads[20];
+    axi_burst writes[4];
+    set_register(T_RCD, 63);
+    wait_landed();
+    foreach (reads[index]) reads[index] = read_line(0, index % 8, line_at(7, 13, 18'h3B0, index));
+    while (reads[19].handshake_cycle < 0) @(posedge clk_mc);
+    wait_cycles(4);
+    agents[1].hazard_hold = 0;
+    foreach (writes[index]) writes[index] = write_line(1, 60, line_at(7, 13, 18'h3B0, index == 0 ? 19 : 20 + index));
+    foreach (writes[index]) wait_write(writes[index]);
+    agents[1].hazard_hold = 1;
+    foreach (reads[index]) wait_read(reads[index]);
+    set_register(T_RCD, REGISTER_RESET[T_RCD]);
+    wait_landed();
+  endtask
+
+  // Writes that stay in one bank group drain under a read stream that never pauses, because a full share of the write
+  // queue starts a drain
+  task automatic one_group_drain();
+    line_t  line;
+    longint stream_end;
+    int     drained;
+    fork
+      read_stream(0, 1, 0, 18'h3C0, 600, 0);
+    join_none
+    stream_end = cycle + 600;
+    wait_cycles(50);
+    for (int index = 0; index < 8; index++) void'(write_line(1, 50 + index % 4, line_at(1, 4, 18'h3C1, index)));
+    while (cycle < stream_end) @(posedge clk_mc);
+    wait_idle();
+    for (int index = 0; index < 8; index++) begin
+      line = line_at(1, 4, 18'h3C1, index);
+      if (dram_last_wr.exists(line) && dram_last_wr[line] < stream_end) drained++;
+    end
+    $display("one bank group under a read stream: %0d of 8 writes reached the DRAM during the stream", drained);
+    if (drained < 5) begin
+      report_error($sformatf("only %0d of 8 writes to one bank group of channel 1 drained during a read stream (at least 5, all but a share less one)",
+                             drained));
+    end
   endtask
 
   task automatic test_reset_mc();
@@ -985,6 +1136,7 @@ module dmc_tb;
     int     serial;
     cycle_limit = 12000;
     power_on_reset();
+    order_check = 1;
     for (int column = 0; column < 5; column++) begin
       if (column == 4) set_agents(0, 100, 80, 0);
       stop = cycle + 800;
@@ -1159,6 +1311,7 @@ module dmc_tb;
     int       latencies[2] = '{8, 31};
     cycle_limit = 10000;
     power_on_reset();
+    order_check = 1;
     foreach (latencies[step]) begin
       set_register(TPHY_WRLAT, latencies[step]);
       wait_landed();
@@ -1215,8 +1368,10 @@ module dmc_tb;
 
   task automatic row_hit_stream(int cycles);
     longint stop;
+    wait_written();
     pending_read_ar.delete();
     row_check = 1;
+    order_check = 1;
     agents[0].read_limit = 16;
     agents[1].read_limit = 16;
     stop = cycle + cycles;
@@ -1232,6 +1387,8 @@ module dmc_tb;
     wait_idle();
     check_reads_served();
     row_check = 0;
+    order_check = 0;
+    clear_order();
     agents[0].read_limit = 1000;
     agents[1].read_limit = 1000;
   endtask

@@ -224,6 +224,7 @@ module dram_model #(
     bank  = word[6:3];
     field = word[24:7];
     what  = $sformatf("%s bank %0d", command_name(code), bank);
+    if (trace_channel == CHANNEL) $display("DRAM channel %0d cycle %0d: %s field %h", CHANNEL, now, what, field);
 
     case (phase)
       QUIET: begin
@@ -327,6 +328,7 @@ module dram_model #(
     end
 
     line = line_at(CHANNEL, bank, open_row[bank], field[4:0]);
+    check_order(write, line, now, what);
     last_column = now;
     last_column_write = write;
 
@@ -367,6 +369,32 @@ module dram_model #(
       end
       read_job.ready_cycle = dfi_cycle + latency + 2 + phy_read_latency + random_below(phy_read_jitter + 1);
       read_jobs.push_back(read_job);
+    end
+  endtask
+
+  // The oldest request goes first among those that are equally ready
+  task automatic check_order(bit write, line_t line, longint now, string what);
+    string passed;
+    int    position;
+    if (order_check) begin
+      passed = order_passed(write, line);
+      if (passed != "") fail($sformatf("%s to %s at cycle %0d went ahead of the older %s in the same row", what, line_text(line), now, passed));
+    end
+    if (!sequence_check || sequence_line[CHANNEL].size() == 0) return;
+    position = -1;
+    foreach (sequence_line[CHANNEL][index]) begin
+      if (sequence_write[CHANNEL][index] == write && sequence_line[CHANNEL][index] == line) begin
+        position = index;
+        break;
+      end
+    end
+    if (position != 0) begin
+      fail($sformatf("%s to %s at cycle %0d, but the oldest request in the channel is the %s of %s", what, line_text(line), now,
+                     sequence_write[CHANNEL][0] ? "write" : "read", line_text(sequence_line[CHANNEL][0])));
+    end
+    if (position >= 0) begin
+      sequence_write[CHANNEL].delete(position);
+      sequence_line[CHANNEL].delete(position);
     end
   endtask
 
