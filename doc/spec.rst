@@ -440,11 +440,11 @@ by a placement region. Left to itself, the placer set the read-data output regis
 
 The band is divided into four columns, one under each pair of partitions on a pitch of
 127.99 um. Column k holds write-buffer bank k above reorder-buffer bank k. The two
-``fakeram7_64x256`` macros of a bank (33.25 x 46.8 um, pins on the west long edge on M4) stand
-either side of the logic channel, which holds the column's two bank units. The plan had the
-west macro mirrored, so that both faced the channel, but the router found no access to any
-pin of a mirrored macro (run 012), so both keep the macro's own orientation and the west
-macro's pins face the gap to the next column. The gaps between columns carry the spine's drops, and the two ``fakeregfile_128x64`` macros (8.36 x
+``fakeram7_64x256`` macros of a bank (33.25 x 46.8 um, pins on one long edge on M4) face each
+other with their pins across the logic channel, which holds the column's two bank units. The
+pins touch the macro's edge, and a via onto one needs its landing outside the macro, so the
+mirrored west macro's east edge stands 24 nm past the placement grid, which puts an M5 track
+12 nm inside it (run 012). The gaps between columns carry the spine's drops, and the two ``fakeregfile_128x64`` macros (8.36 x
 33.6 um) stand in the gaps between columns 0 and 1 and between 2 and 3.
 
 The reorder buffer's four banks pass the return buses along as a chain from bank 3 to bank 0,
