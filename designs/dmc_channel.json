@@ -64,9 +64,21 @@
     ],
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=smoke",
+      "+test=workload",
+      "+test=reset_mc",
+      "+test=reset_apb",
+      "+test=apb_update",
+      "+test=copy_latency",
+      "+test=hazards",
+      "+test=column_stream",
+      "+test=bursts",
+      "+test=refresh",
+      "+test=write_latency",
+      "+test=counterexamples"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/ref/dmc_ref_pkg.sv",
