@@ -290,18 +290,23 @@ Mutant verdicts
 The sign-off command's mutant check, run on the unchanged draws before and after the checks
 above were added:
 
-================================ ================ ================ ================
-draw                             bar              previous bench   this bench
-================================ ================ ================ ================
-``ersatz_dmc``, all modules      26 of 30         25               29
-``ersatz_dmc``, control logic    14 of 20         14               14
-``dmc_channel``, all modules     26 of 30         17               22
-``dmc_channel``, control logic   14 of 20         13               16
-================================ ================ ================ ================
+================================ ================ ================ ================ ================
+draw                             bar              previous bench   this bench,      this bench,
+                                                                   workload only    twelve runs
+================================ ================ ================ ================ ================
+``ersatz_dmc``, all modules      26 of 30         25               29               see below
+``ersatz_dmc``, control logic    14 of 20         14               14               see below
+``dmc_channel``, all modules     26 of 30         17               22               25
+``dmc_channel``, control logic   14 of 20         13               16               18
+================================ ================ ================ ================ ================
 
-The partition's sign-off configuration runs only the workload run, so the partition's draw is
-judged on that run alone. The directed cases at the end of the workload run exist for that
-reason, and the checks that smoke, refresh and counterexamples add do not count there.
+The top's figures in this table were taken on the RTL before the reorder buffer's return
+buses were chained (commit 278fe8e), which changes the top's draw. The partition's sign-off
+configuration first ran only the workload run, so its draw was judged on that run alone, and
+the directed cases at the end of the workload run were written for that reason. It now runs
+all twelve, like the top's. With them the partition's draw catches 25 of 30 over all modules,
+one short of the bar (one more is judged equivalent), and 18 of 20 in control logic. The
+survivors are 5, 7, 8, 19 and 20 over all modules and 101 and 102 in control logic.
 
 Top survivors
 ~~~~~~~~~~~~~
@@ -337,7 +342,8 @@ The last six are in the control draw, which meets its bar with them.
 Partition survivors
 ~~~~~~~~~~~~~~~~~~~
 
-Each survivor below was judged by the command on the workload run. Where a note below says
+Each survivor below was first judged by the command on the workload run alone. With the
+twelve runs, 6, 18, 29, 90 and 108 are caught as well. Where a note below says
 "tried", the change was made on a scratch copy of the RTL in every channel and the run named
 was seen to pass with it.
 
