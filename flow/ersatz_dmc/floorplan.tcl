@@ -142,10 +142,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # BYTE ENABLES
 # Register file 0 serves banks 0 and 1 and stands in the gap between
 # columns 0 and 1; register file 1 serves banks 2 and 3, between columns 2
-# and 3.
+# and 3. Their pins are 24 nm wide, against the memories' 36, and the
+# router reaches them only with the west edge 12 nm past the grid, on an
+# M5 track.
 dict for {pair inst} $enables {
   set column [expr {2 * $pair + 1}]
-  set x [snap_x [expr {[lindex $column_x $column] - $channel / 2 - $enable_width / 2}]]
+  set x [expr {[snap_x [expr {[lindex $column_x $column] - $channel / 2 - $enable_width / 2}]] + 0.012}]
   set y [snap_y [expr {$band_bottom + ($band - $enable_height) / 2}]]
   place_fixed $inst $x $y R0
 }
