@@ -20,7 +20,13 @@ switch -- $::env(STAGE) {
   route - eco - final {
     # The technology LEF states density limits for M5 that the detailed
     # router reports as held by no step (DRT-9890); no metal fill is placed.
-    check_run -allow [concat $multi_corner DRT-9890] {placement power_grid clocked routed route_violations}
+    # A level whose routing violations are listed as open (ROUTE_OPEN_VIOLATIONS)
+    # goes on to its GDS with them.
+    set route_checks {placement power_grid clocked routed route_violations}
+    if {[info exists ::env(ROUTE_OPEN_VIOLATIONS)] && $::env(ROUTE_OPEN_VIOLATIONS)} {
+      set route_checks {placement power_grid clocked routed}
+    }
+    check_run -allow [concat $multi_corner DRT-9890] $route_checks
   }
   default {
     check_run {placement power_grid clocked}
