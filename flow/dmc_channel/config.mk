@@ -79,10 +79,11 @@ export HOLD_MARGIN       = 5
 # M2 to M6, with a fifth of each layer's capacity kept back for the detailed
 # router. Detailed routing starts only within 25 ps of setup at SS.
 ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP ROUTE_ITERATIONS ROUTE_SEED \
-                  GROUTE_REPAIR ECO_REPAIR
+                  GROUTE_REPAIR ECO_REPAIR ROUTE_OPEN_VIOLATIONS
 export ROUTING_ADJUSTMENT = 0.2
 export ROUTE_LEAST_SETUP  = -25
 export ROUTE_ITERATIONS   = 64
 export GROUTE_REPAIR      = all
 export ECO_REPAIR         = 1
+export ROUTE_OPEN_VIOLATIONS = 0
 export ROUTE_SEED         = 1
