@@ -294,14 +294,15 @@ above were added:
 draw                             bar              previous bench   this bench,      this bench,
                                                                    workload only    twelve runs
 ================================ ================ ================ ================ ================
-``ersatz_dmc``, all modules      26 of 30         25               29               see below
-``ersatz_dmc``, control logic    14 of 20         14               14               see below
+``ersatz_dmc``, all modules      26 of 30         25               29               29
+``ersatz_dmc``, control logic    14 of 20         14               14               14
 ``dmc_channel``, all modules     26 of 30         17               22               25
 ``dmc_channel``, control logic   14 of 20         13               16               18
 ================================ ================ ================ ================ ================
 
-The top's figures in this table were taken on the RTL before the reorder buffer's return
-buses were chained (commit 278fe8e), which changes the top's draw. The partition's sign-off
+The top's middle columns were taken on the RTL before the reorder buffer's return buses were
+chained (commit 278fe8e). On the RTL of that commit, with this bench, the command's check on
+the top passes at 29 of 30 and 14 of 20, with the same survivors. The partition's sign-off
 configuration first ran only the workload run, so its draw was judged on that run alone, and
 the directed cases at the end of the workload run were written for that reason. It now runs
 all twelve, like the top's. With them the partition's draw catches 25 of 30 over all modules,

@@ -15,34 +15,34 @@ interface on the bottom edge, and the three M6 bands kept free for the top's spi
 
 ## Status
 
-Nothing is signed off. The figures below come from the runs named in [runs/](runs/), on the
-commits that those records give. The RTL is that of commit d10e881 and the testbench that of
-commit 49ab6f3.
+Nothing is signed off. The figures below come from the runs named in [runs/](runs/), each on
+the commit that its record gives. The RTL is frozen at commit 278fe8e (doc/spec.rst, RTL
+freeze), with the partition's die of 115.992 x 77.760 um and the top's of 575.856 x 326.160 um.
 
-- Closed: the RTL of both levels at full size; all twelve testbench runs pass on it in two and
-  four states, with 90% line and branch coverage; the protocol models pass; the partition is
-  routed to GDS with its views, and its whole sign-off run passes every check but mutants
-  (run 008).
-- Open: the mutant bars (partition 16 of 30 and 13 of 20 before the latest tests, top 25 of
-  30); the top has a clock tree but misses its insertion and skew limits and does not yet route
-  (global route congests beside the reorder-buffer macros, run 009); the top has about 79,000
-  cells of its own against the specification's 36,000; the workload run measures about 43 GB/s
-  against 115.0. Every miss is listed with its figure in [signoff/pending](signoff/pending).
+- Closed: the RTL of both levels at full size; all twelve testbench runs pass on it; the
+  protocol models pass; the partition is routed to GDS with its views, and its whole sign-off
+  run passes every check but mutants (run 011); the project's own checks pass on the routed
+  partition (clock tree, hold and SLVT shares, scan shift, four-state reset, DFI launch).
+- Open: @@TOP_STATUS@@ The partition's mutant bar over all modules (25 of 30 against 26;
+  the top's passes at 29 of 30); the top has 81,384 cells of its own against the 54,000 that
+  sign-off allows; the workload run measures 43.21 GB/s against 115.0. Every miss is listed with
+  its figure in [signoff/pending](signoff/pending).
 
 ## Targets
 
 | target | limit | measured |
 |---|---|---|
-| partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (run 008) |
-| top setup and hold | met | after the clock tree, estimated wires: -219.2 ps setup on scan paths, -60.0 ps on the worst functional path, hold met at SS/TT/FF (run 009); not routed |
-| clk_mc insertion / skew | 595 ps / 100 ps | partition alone: 231 to 253 ps, 27.9 ps (run 005); across the block: 796 ps, 248 ps (run 009), missed |
-| clk_dfi insertion / skew per partition | 714 ps / 80 ps | 657 ps, 10.5 ps across the block (run 009) |
-| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.2% (run 003); top 7.4% after the clock tree (run 009) |
-| SLVT share of cells | 32% | partition 4.6% (run 003); top: open |
-| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 008); top: open |
-| sustained throughput (workload run) | 115.0 GB/s | 43.21 GB/s (testbench, `+test=workload`, commit d10e881) |
-| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 79,068 (synthesis of commit d10e881) |
-| partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 33,444 (run 001) |
+| partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (run 011) |
+| top setup and hold | met | @@TOP_TIMING@@ |
+| clk_mc insertion / skew across the block | 595 ps / 100 ps | partition alone: 231 to 253 ps, 21.3 ps (own check on run 011's layout); across the block: @@TOP_CLOCK@@ |
+| clk_dfi insertion / skew per partition | 714 ps / 80 ps | partition alone: 234 to 242 ps, 10.8 ps; across the block: @@TOP_DFI@@ |
+| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.21% (run 011's layout); top @@TOP_HOLD@@ |
+| SLVT share of cells | 32% | partition 4.60%; top @@TOP_SLVT@@ |
+| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 011); top @@TOP_IR@@ |
+| sustained throughput (workload run) | 115.0 GB/s | 43.21 GB/s (testbench, `+test=workload`, commit 278fe8e) |
+| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,384 (synthesis of commit 278fe8e) |
+| partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 33,444 (run 011) |
+| mutants caught, all modules / control logic | 85% / 70% | top 29 of 30 / 14 of 20, passes (bench of commit 9e7e90a); partition 25 of 30 / 18 of 20 (the same bench, all twelve runs) |
 
 ## Use
 
@@ -50,7 +50,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the partition's flow through
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the partition's flow through
 global placement and scan stitching with its floorplan and scan checks, the equivalence of that
 netlist with the RTL, and the early constraint checks of both levels. It takes about 40 minutes
 on 15 cores.
@@ -58,8 +58,10 @@ on 15 cores.
 Other targets: `make bench` (every testbench run in the simulator, four states), `make
 bench-verilator` (the same in Verilator), `make model` (the protocol models, outside CI), `make
 place` (both levels through placement), `make DESIGN=dmc_channel final views` (the partition to
-GDS and its LEF and Liberty), `make own-checks` (the project's own checks), `make signoff`
-(every level from a clean checkout to GDS, then the sign-off command and the own checks).
+GDS and its LEF and Liberty), `make DESIGN=ersatz_dmc final gds` (the top to GDS, after the
+partition's views), `make handoff` (both levels' hand-off views in build/handoff/), `make
+own-checks` (the project's own checks), `make signoff` (every level from a clean checkout to
+GDS, then the sign-off command and the own checks).
 
 `build/` holds every result and is never committed. The sign-off command `signoff`, installed
 on the machine, is the project's sign-off: only SIGNOFF PASS counts. The synthesis, layout,
