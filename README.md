@@ -23,7 +23,7 @@ freeze), with the partition's die of 115.992 x 77.760 um and the top's of 575.85
   protocol models pass; the partition is routed to GDS with its views, and its whole sign-off
   run passes every check but mutants (run 011); the project's own checks pass on the routed
   partition (clock tree, hold and SLVT shares, scan shift, four-state reset, DFI launch).
-- Open: @@TOP_STATUS@@ The partition's mutant bar over all modules (25 of 30 against 26;
+- Open: the top has no final layout yet: after its clock tree it meets setup (+46.9 ps at SS) and hold on placement estimates, but its global routes read -770.8 ps at SS without repair, and its first pass to GDS stops the detailed router after eight passes (runs 010 and 012). The partition's mutant bar over all modules (25 of 30 against 26;
   the top's passes at 29 of 30); the top has 81,384 cells of its own against the 54,000 that
   sign-off allows; the workload run measures 43.21 GB/s against 115.0. Every miss is listed with
   its figure in [signoff/pending](signoff/pending).
@@ -33,12 +33,12 @@ freeze), with the partition's die of 115.992 x 77.760 um and the top's of 575.85
 | target | limit | measured |
 |---|---|---|
 | partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (run 011) |
-| top setup and hold | met | @@TOP_TIMING@@ |
-| clk_mc insertion / skew across the block | 595 ps / 100 ps | partition alone: 231 to 253 ps, 21.3 ps (own check on run 011's layout); across the block: @@TOP_CLOCK@@ |
-| clk_dfi insertion / skew per partition | 714 ps / 80 ps | partition alone: 234 to 242 ps, 10.8 ps; across the block: @@TOP_DFI@@ |
-| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.21% (run 011's layout); top @@TOP_HOLD@@ |
-| SLVT share of cells | 32% | partition 4.60%; top @@TOP_SLVT@@ |
-| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 011); top @@TOP_IR@@ |
+| top setup and hold | met | after the clock tree, on placement estimates: +46.9 ps setup at SS, hold met (run 012); on global routes without repair: -770.8 ps setup at SS, -35.7 ps hold at FF |
+| clk_mc insertion / skew across the block | 595 ps / 100 ps | partition alone: 231 to 253 ps, 21.3 ps (own check on run 011's layout); across the block: not yet measured on a routed top |
+| clk_dfi insertion / skew per partition | 714 ps / 80 ps | partition alone: 234 to 242 ps, 10.8 ps; across the block: not yet measured on a routed top |
+| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.21% (run 011's layout); top not yet measured on a routed top |
+| SLVT share of cells | 32% | partition 4.60%; top not yet measured on a routed top |
+| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 011); top not yet measured |
 | sustained throughput (workload run) | 115.0 GB/s | 43.21 GB/s (testbench, `+test=workload`, commit 278fe8e) |
 | top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,384 (synthesis of commit 278fe8e) |
 | partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 33,444 (run 011) |
