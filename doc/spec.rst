@@ -674,8 +674,8 @@ partition cell area after synthesis        4,400 um2               5,144 um2 (ru
 partition core                             107.03 x 71.28 um       114.9 x 76.7 um at 58.4% (run 001)
 partition utilization after routing        under 75%               72% (run 003)
 ``WRITE_QUEUE_DEPTH``                      24                      16
-top cells of its own                       18,000                  81,384 (synthesis of commit
-                                                                   278fe8e)
+top cells of its own                       18,000                  81,315 (synthesis in run 012,
+                                                                   RTL of commit 278fe8e)
 clk_mc insertion inside a partition        300 ps                  231 to 253 ps at SS (run 005)
 clk_mc skew inside a partition             25 ps                   27.9 ps (run 005)
 clk_dfi insertion and skew, partition      550 ps, 80 ps           234 to 242 ps, 11 ps (run 005)

@@ -10,3 +10,4 @@ run,level,stage reached,WNS setup SS (ps),TNS (ps),worst hold (ps),overflow,DRC 
 009,ersatz_dmc,clock tree,-219.2,-44652,+5.3 (FF),global route stopped (21% of die over capacity),,117562,routed partition views; 16930 hold buffers (7.43%); clk_mc insertion 796 ps and skew 248 ps fail; worst functional -60.0 ps
 011,dmc_channel,whole sign-off run,+65.7,0,+5.3,0,0 judged,6341,rebuilt from a clean checkout; 26 checks passed; mutants 17 of 30 and 13 of 20
 010,ersatz_dmc,global route trials,+49.5 (tree),,+6.1 (FF; tree),7% of die (134%),,116865,eight floorplan and placement trials judged at the tree and global route; return buses chained; memories on early branches; hold repair on global routes overflowed and was stopped
+012,ersatz_dmc,detailed routing (stopped after its passes),-392.1 (global routes),-79857,-65.9 (FF; global routes),124271 router violations,not run,116734,no repair on global routes; mirrored memories and register files moved onto M5 tracks for pin access; extraction refused 10553 faults so no GDS; own checks: hold cells 2.32% SLVT 4.78% scan shift pass; clk_mc 710.4 ps and 175.4 ps on placement estimate

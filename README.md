@@ -13,6 +13,11 @@ port each at a 1:2 frequency ratio.
 *The channel partition after detailed routing (run 003): DFI pins on the top edge, the top's
 interface on the bottom edge, and the three M6 bands kept free for the top's spine.*
 
+![The top after its stopped detailed routing](doc/images/ersatz_dmc_route.png)
+
+*The top after detailed routing stopped with its violations (run 012): the west strip, the two
+rows of partitions and the memory band between them.*
+
 ## Status
 
 Nothing is signed off. The figures below come from the runs named in [runs/](runs/), each on
@@ -22,25 +27,32 @@ freeze), with the partition's die of 115.992 x 77.760 um and the top's of 575.85
 - Closed: the RTL of both levels at full size; all twelve testbench runs pass on it; the
   protocol models pass; the partition is routed to GDS with its views, and its whole sign-off
   run passes every check but mutants (run 011); the project's own checks pass on the routed
-  partition (clock tree, hold and SLVT shares, scan shift, four-state reset, DFI launch).
-- Open: the top has no final layout yet: after its clock tree it meets setup (+46.9 ps at SS) and hold on placement estimates, but its global routes read -770.8 ps at SS without repair, and its first pass to GDS stops the detailed router after eight passes (runs 010 and 012). The partition's mutant bar over all modules (25 of 30 against 26;
-  the top's passes at 29 of 30); the top has 81,384 cells of its own against the 54,000 that
-  sign-off allows; the workload run measures 43.21 GB/s against 115.0. Every miss is listed with
-  its figure in [signoff/pending](signoff/pending).
+  partition (clock tree, hold and SLVT shares, scan shift, four-state reset, DFI launch), and
+  the hold-cell and SLVT shares and the scan shift pass on the top's routed database.
+- Open: the top is routed but has no GDS. After its clock tree it meets setup (+38.0 ps at
+  SS) and hold on placement estimates, but its unrepaired global routes read -392.1 ps setup at
+  SS and -65.9 ps hold at FF, the detailed router stopped with 124,271 violations, and
+  extraction refuses the shorts among them, so the final stage, the GDS, the top's sign-off run
+  and flat timing were not reached (runs 010 and 012). The clk_mc insertion and skew across the
+  block miss on estimated wires (710.4 ps, 175.4 ps). The partition's mutant bar over all
+  modules is missed by one (25 of 30 against 26; the top's passes at 29 of 30). The top has
+  81,315 cells of its own against the 54,000 that sign-off allows, and the workload run
+  measures 43.21 GB/s against 115.0. Every miss is listed with its figure in
+  [signoff/pending](signoff/pending).
 
 ## Targets
 
 | target | limit | measured |
 |---|---|---|
 | partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (run 011) |
-| top setup and hold | met | after the clock tree, on placement estimates: +46.9 ps setup at SS, hold met (run 012); on global routes without repair: -770.8 ps setup at SS, -35.7 ps hold at FF |
-| clk_mc insertion / skew across the block | 595 ps / 100 ps | partition alone: 231 to 253 ps, 21.3 ps (own check on run 011's layout); across the block: not yet measured on a routed top |
-| clk_dfi insertion / skew per partition | 714 ps / 80 ps | partition alone: 234 to 242 ps, 10.8 ps; across the block: not yet measured on a routed top |
-| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.21% (run 011's layout); top not yet measured on a routed top |
-| SLVT share of cells | 32% | partition 4.60%; top not yet measured on a routed top |
-| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 011); top not yet measured |
+| top setup and hold | met | after the clock tree, on placement estimates: +38.0 ps setup at SS, +6.5 ps hold at FF (run 012); on global routes without repair: -392.1 ps setup at SS, -65.9 ps hold at FF; not extracted |
+| clk_mc insertion / skew across the block | 595 ps / 100 ps | partition alone: 231 to 253 ps, 21.3 ps (own check on run 011's layout); across the block on the routed top with estimated wires: 710.4 ps, 175.4 ps, missed (run 012) |
+| clk_dfi insertion / skew per partition | 714 ps / 80 ps | partition alone: 234 to 242 ps, 10.8 ps; across the block on the routed top with estimated wires: 648.9 ps, 10.8 ps (run 012) |
+| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.21% (run 011's layout); top 2.32% (run 012, routed database) |
+| SLVT share of cells | 32% | partition 4.60%; top 4.78%, whole block 4.65% (run 012) |
+| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 011); top not measured, no extraction |
 | sustained throughput (workload run) | 115.0 GB/s | 43.21 GB/s (testbench, `+test=workload`, commit 278fe8e) |
-| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,384 (synthesis of commit 278fe8e) |
+| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,315 (synthesis in run 012, RTL of commit 278fe8e) |
 | partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 33,444 (run 011) |
 | mutants caught, all modules / control logic | 85% / 70% | top 29 of 30 / 14 of 20, passes (bench of commit 9e7e90a); partition 25 of 30 / 18 of 20 (the same bench, all twelve runs) |
 
