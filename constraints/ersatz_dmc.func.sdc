@@ -97,9 +97,9 @@ for {set channel 0} {$channel < 8} {incr channel} {
 
 # SCAN
 # The chains run only in shift mode, where the shift constraints time them.
-# Here the pins carry no data and get the whole period, less 30 ps at the
-# inputs, so that they stay constrained: the partitions' chains pass the top
-# as feedthroughs of up to 500 um from the west edge, which would not fit in
+# Here the pins carry no data and get the whole period less 30 ps, so that
+# they stay constrained: the partitions' chains pass the top as
+# feedthroughs of up to 500 um from the west edge, which would not fit in
 # half a period.
 # Pins 0 to 71 serve the partitions' chains and the top's clk_mc chains, and
 # pin 72 the top's pclk chain.
@@ -109,11 +109,11 @@ set clk_mc_scan_in [get_ports -filter "full_name != scan_in\[72\]" scan_in*]
 set clk_mc_scan_out [get_ports -filter "full_name != scan_out\[72\]" scan_out*]
 set_input_delay {*}$clk_mc_ref -max 30 $clk_mc_scan_in
 set_input_delay {*}$clk_mc_ref -min 30 $clk_mc_scan_in
-set_output_delay {*}$clk_mc_ref -max 0 $clk_mc_scan_out
+set_output_delay {*}$clk_mc_ref -max 30 $clk_mc_scan_out
 set_output_delay {*}$clk_mc_ref -min 0 $clk_mc_scan_out
 set_input_delay {*}$pclk_ref -max 30 $pclk_scan_in
 set_input_delay {*}$pclk_ref -min 30 $pclk_scan_in
-set_output_delay {*}$pclk_ref -max 0 $pclk_scan_out
+set_output_delay {*}$pclk_ref -max 30 $pclk_scan_out
 set_output_delay {*}$pclk_ref -min 0 $pclk_scan_out
 
 # RESETS

@@ -98,11 +98,11 @@ ports                  level      clock               inputs                    
 ``dfi_``, ``dfiN_``    both       ``clk_dfi_out`` at  arrive 150 to 1,000 ps     valid 890 ps before the
                                   ``dfi_clk``         after the edge             next edge, held 60 ps
 inner edge             partition  clk_mc              half the period (555 ps)   half the period (555 ps)
-``scan_``              top        clk_mc, pclk (72)   30 ps                      0 ps
+``scan_``              top        clk_mc, pclk (72)   30 ps                      30 ps
 ====================== ========== =================== ========================== ==========================
 
-The top's scan pins carry no data in this mode. They get the whole period so that they stay
-constrained, since the partitions' chains cross the top as feedthroughs of up to 500 um. Shift
+The top's scan pins carry no data in this mode. They get the whole period less 30 ps so that
+they stay constrained, since the partitions' chains cross the top as feedthroughs of up to 500 um. Shift
 mode times them at 100 MHz.
 
 AXI and APB budgets count from the mean clock arrival at the port registers. DFI budgets count

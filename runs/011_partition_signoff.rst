@@ -56,4 +56,9 @@ trial did not reproduce it.
 Unchecked: after this run the GDS merge was changed to write no time
 stamps. The rebuilt partition's DEF, netlist, LEF and Liberty views are
 identical byte for byte to those judged here, and its GDS differs from the
-judged one only by the stamps, which no check was run on again.
+judged one only by the stamps, which no check was run on again. The
+partition was built once more from its floorplan after the flow's later
+changes (the level settings for repair on global routes, the repair round
+and open routing violations, and the layout hooks of commit b622a85): its
+DEF, netlist, LEF and Liberty views were again identical, and its GDS
+identical to the stamp-free merge.

@@ -135,3 +135,9 @@ What comes next
   (-770.8 ps on global routes) need repair that the route can carry, or a
   pipeline stage in the RTL with a reason from these reports.
 - Size: the top's 81,315 cells, 43,000 of them in the reorder buffer.
+
+After this run the sign-off command's early check in CI failed the top's
+functional SDC: it wants every output's latest delay above zero, and the
+scan outputs had 0 ps. They now have 30 ps, as the scan inputs do, so the
+committed constraints differ from the ones this layout was built with by
+those 30 ps on the scan pins.

@@ -42,7 +42,7 @@ load_ff = 5.0
 name = ["scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.030, 0.030]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.030]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

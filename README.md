@@ -71,7 +71,8 @@ Other targets: `make bench` (every testbench run in the simulator, four states),
 bench-verilator` (the same in Verilator), `make model` (the protocol models, outside CI), `make
 place` (both levels through placement), `make DESIGN=dmc_channel final views` (the partition to
 GDS and its LEF and Liberty), `make DESIGN=ersatz_dmc final gds` (the top to GDS, after the
-partition's views), `make handoff` (both levels' hand-off views in build/handoff/), `make
+partition's views), `make handoff` (both levels' hand-off views in build/handoff/; it stops at the top's final
+stage until the top routes clean), `make
 own-checks` (the project's own checks), `make signoff` (every level from a clean checkout to
 GDS, then the sign-off command and the own checks).
 
