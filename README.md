@@ -62,19 +62,24 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the partition's flow through
-global placement and scan stitching with its floorplan and scan checks, the equivalence of that
-netlist with the RTL, and the early constraint checks of both levels. It takes about 40 minutes
-on 15 cores.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
+partition's flow through global placement and scan stitching with its floorplan and scan
+checks, the equivalence of that netlist with the RTL, and the early constraint checks of both
+levels. It takes about 35 minutes on 15 cores.
 
-Other targets: `make bench` (every testbench run in the simulator, four states), `make
-bench-verilator` (the same in Verilator), `make model` (the protocol models, outside CI), `make
-place` (both levels through placement), `make DESIGN=dmc_channel final views` (the partition to
-GDS and its LEF and Liberty), `make DESIGN=ersatz_dmc final gds` (the top to GDS, after the
-partition's views), `make handoff` (both levels' hand-off views in build/handoff/; it stops at the top's final
-stage until the top routes clean), `make
-own-checks` (the project's own checks), `make signoff` (every level from a clean checkout to
-GDS, then the sign-off command and the own checks).
+Other targets:
+
+- `make bench`: every testbench run in the simulator, four states; `make bench-verilator`: the
+  same in Verilator
+- `make model`: the protocol models, outside CI
+- `make place`: both levels through placement
+- `make DESIGN=dmc_channel final gds views`: the partition to GDS, with its LEF and Liberty
+- `make DESIGN=ersatz_dmc final gds`: the top to GDS, after the partition's views; today it
+  stops where extraction refuses the top's routed layout
+- `make handoff`: both levels' hand-off views in build/handoff/; it stops at the same place
+- `make own-checks`: the project's own checks (doc/own_checks.rst)
+- `make signoff`: every level from a clean checkout to GDS, then the sign-off command and the
+  own checks; it stops at the same place
 
 `build/` holds every result and is never committed. The sign-off command `signoff`, installed
 on the machine, is the project's sign-off: only SIGNOFF PASS counts. The synthesis, layout,
