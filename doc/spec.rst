@@ -664,7 +664,9 @@ Measured figures
 
 The figures below replace the planned values above. Each names the run that made it (runs/).
 The partition's come from its routed and extracted layout (run 003) and the sign-off timing run
-(run 005). The top is placed but not yet routed, so its layout figures are still pending.
+(run 005), confirmed by the whole sign-off run of its rebuilt layout (run 011). The top is
+routed with router violations that extraction refuses (run 012), so its timing figures come
+from estimated wires.
 
 ========================================== ======================= ===================================
 figure                                     planned                 measured
@@ -685,7 +687,13 @@ partition setup and hold                   met                     +65.7 ps at S
                                                                    (run 005)
 throughput, workload run                   115.0 GB/s              43.21 GB/s (testbench, workload,
                                                                    commit 278fe8e)
-top timing, IR drop, clocks across block   as the limits           pending: the top is not routed
+top setup and hold at SS, FF               met                     +38.0 and +6.5 ps after the tree,
+                                                                   -392.1 and -65.9 ps on global routes
+                                                                   without repair (run 012)
+clk_mc insertion and skew across block     595 ps, 100 ps          710.4 ps, 175.4 ps on estimated
+                                                                   wires (run 012)
+hold buffers, top                          under 10% of cell area  2.32% (run 012, routed database)
+top IR drop                                2%                      not measured: no extraction
 ========================================== ======================= ===================================
 
 RTL freeze
