@@ -65,7 +65,8 @@ The test command, which CI runs:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
 partition's flow through global placement and scan stitching with its floorplan and scan
 checks, the equivalence of that netlist with the RTL, and the early constraint checks of both
-levels. It takes about 35 minutes on 15 cores.
+levels. It passed in 27 minutes on 15 cores, in a fresh clone with an empty HOME, on commit
+4fefce1.
 
 Other targets:
 
