@@ -21,6 +21,17 @@ proc snap_x {value} {
 proc snap_y {value} {
   return [expr {0.54 * round($value / 0.54)}]
 }
+# The memories' and register files' pins are M4 rectangles 24 nm high
+# whose centres stand 60 nm above a multiple of the M4 pitch (48 nm) from
+# the macro's origin. The M4 tracks lie 12 nm above multiples of 48 nm, so
+# a macro origin on a multiple of 48 nm puts every pin on a track. Off it
+# (36 nm in the reorder-buffer row, 24 nm in the write-buffer row), a wire
+# on a track overlapped a pin and touched its neighbour, and the detailed
+# router left its violations along the pin edges (run 013). 2.16 um is
+# both a multiple of 48 nm and of the row height.
+proc snap_pin_y {value} {
+  return [expr {2.16 * round($value / 2.16)}]
+}
 
 proc place_fixed {inst x y orientation} {
   $inst setOrient $orientation
@@ -127,8 +138,8 @@ dict for {number inst} $partitions {
 set bank_channel $::env(MACRO_BANK_CHANNEL)
 set band_bottom [expr {$south_y + $partition_height}]
 set row_y [dict create \
-  wbuf [snap_y [expr {$band_bottom + 2 * $gap + $memory_height}]] \
-  rob [snap_y [expr {$band_bottom + $gap}]]]
+  wbuf [snap_pin_y [expr {$band_bottom + 2 * $gap + $memory_height}]] \
+  rob [snap_pin_y [expr {$band_bottom + $gap}]]]
 for {set bank 0} {$bank < 4} {incr bank} {
   set centre [expr {[lindex $column_x $bank] + $partition_width / 2}]
   set west_x [expr {[snap_x [expr {$centre - $bank_channel / 2}]] + 0.024 - $memory_width}]
@@ -148,7 +159,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 dict for {pair inst} $enables {
   set column [expr {2 * $pair + 1}]
   set x [expr {[snap_x [expr {[lindex $column_x $column] - $channel / 2 - $enable_width / 2}]] + 0.012}]
-  set y [snap_y [expr {$band_bottom + ($band - $enable_height) / 2}]]
+  set y [snap_pin_y [expr {$band_bottom + ($band - $enable_height) / 2}]]
   place_fixed $inst $x $y R0
 }
 
