@@ -23,6 +23,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band_bottom 0
 set band_top [[$block getDieArea] yMax]
+set band_bottom_south [[$block getDieArea] yMax]
+set band_top_north 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(PARTITION_NAME)} {
     continue
@@ -31,8 +33,10 @@ foreach inst [$block getInsts] {
   set middle [expr {[[$block getDieArea] yMax] / 2}]
   if {[$box yMax] < $middle} {
     set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    set band_bottom_south [expr {min($band_bottom_south, [$box yMin])}]
   } else {
     set band_top [expr {min($band_top, [$box yMin])}]
+    set band_top_north [expr {max($band_top_north, [$box yMax])}]
   }
 }
 set core_bottom [[$block getCoreArea] yMin]
@@ -41,6 +45,19 @@ set m6_offset [expr {($band_bottom - $core_bottom) / double($dbu) + $::env(MACRO
 set m6_count [expr {int((($band_top - $band_bottom) / double($dbu) - 2 * $::env(MACRO_ROW_HALO)) / $m6_pitch) + 1}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
   -offset [format %.3f $m6_offset] -number_of_straps $m6_count
+
+# The rows in the gaps between the partitions and the die's north and south
+# edges get an M6 pair each, which joins their M5 straps to M7. Without it
+# the grid builder laid its own M6 pieces there, some over a partition's
+# edge or inside it, with stacked via arrays whose cuts stood 8 nm apart
+# (490 V6 spacing faults after detailed routing, run 013).
+set core_top [[$block getCoreArea] yMax]
+set south_gap [expr {($band_bottom_south - $core_bottom) / double($dbu)}]
+set north_gap [expr {($core_top - $band_top_north) / double($dbu)}]
+set south_middle [expr {$south_gap / 2 - 0.336}]
+set north_middle [expr {($band_top_north - $core_bottom) / double($dbu) + $north_gap / 2 - 0.336}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
+  -pitch [format %.3f [expr {$north_middle - $south_middle}]] -offset [format %.3f $south_middle] -number_of_straps 2
 
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(PDN_M7_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 4.0
