@@ -112,14 +112,14 @@ export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 # the top is routed without repair on global routes or in the repair
 # round, and its setup and hold misses stay open. Unrepaired, global
 # routes read -770.8 ps at SS (run 012); the gate is opened to -800 ps.
-# The detailed router left 117,683 violations after its first pass and
-# 124,271 after its seventh, so this pass stops it after eight and goes to
-# GDS with its violations listed as open.
+# The detailed router runs to its stock limit of passes. Its violations
+# are listed as open if any are left.
 ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP \
-                  ROUTE_ITERATIONS ROUTE_SEED GROUTE_REPAIR ECO_REPAIR ROUTE_OPEN_VIOLATIONS
+                  ROUTE_ITERATIONS ROUTE_CALLS ROUTE_SEED GROUTE_REPAIR ECO_REPAIR ROUTE_OPEN_VIOLATIONS
 export ROUTING_ADJUSTMENT = 0.2
 export ROUTE_LEAST_SETUP  = -800
-export ROUTE_ITERATIONS   = 8
+export ROUTE_ITERATIONS   = 64
+export ROUTE_CALLS        = 3
 export GROUTE_REPAIR      = none
 export ECO_REPAIR         = 0
 export ROUTE_OPEN_VIOLATIONS = 1
