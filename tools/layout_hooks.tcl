@@ -32,3 +32,16 @@ switch -- $::env(STAGE) {
     check_run {placement power_grid clocked}
   }
 }
+
+# CROSSTALK REPAIR
+# The tool's repair also buffers nets into and over hardened blocks against
+# crosstalk, which no limit of the specification asks for. On the top's
+# global routes that took 100,515 buffers (RSZ-9972, 54,428 nets over
+# blocks, run 013), and the incremental route overflowed. A level turns it
+# off with NOISE_CURES = 0. The setting needs a design, so the flow calls
+# this once the stage's database is read.
+proc tool_settings {} {
+  if {[info exists ::env(NOISE_CURES)] && !$::env(NOISE_CURES)} {
+    set_signoff_parts -noise_cures 0
+  }
+}
