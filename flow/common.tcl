@@ -40,7 +40,9 @@ proc read_constraints {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# Hooks of the layout tool, which the tool make include names
+# Hooks of the layout tool, which the tool make include names, with the
+# settings of its own that a stage applies once its database is read
+proc tool_settings {} {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -48,6 +50,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 proc open_stage {} {
   read_views
   read_db $::env(STAGE_INPUT)
+  tool_settings
   read_constraints
 }
 
@@ -71,6 +74,7 @@ proc read_built_constraints {} {
 proc open_timed_stage {} {
   read_corner_views
   read_db $::env(STAGE_INPUT)
+  tool_settings
   read_built_constraints
 }
 
@@ -83,6 +87,24 @@ proc extract_corners {name} {
   write_spef $build_dir/$name.spef
   foreach corner {ss tt ff} {
     read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+# A call of the detailed router ends once its count of violations no longer
+# falls, and a further call goes on from its wires: at the top the first
+# call left 129 and the second none (run 013).
+proc route_in_detail {drc_report} {
+  for {set call 1} {$call <= $::env(ROUTE_CALLS)} {incr call} {
+    detailed_route -output_drc $drc_report \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed $::env(ROUTE_SEED)
+    set report [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+    puts "detailed route call $call: $violations violations"
+    if {$violations == 0} {
+      return
+    }
   }
 }
 

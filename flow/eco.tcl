@@ -59,9 +59,7 @@ if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0 || $limits > 0)} {
   puts "repair round: [dict size $touched] nets routed again"
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed $::env(ROUTE_SEED)
+  route_in_detail $build_dir/reports/eco_drc.rpt
 }
 check_flow_rules 1
 save_stage

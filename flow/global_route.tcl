@@ -39,11 +39,14 @@ report_corners groute
 report_clock_skew > $build_dir/reports/groute_skew.rpt
 save_stage
 
-# Detailed routing follows only where setup is nearly met and hold is met:
-# a wider miss is mended on the placement, where it is cheaper. A level
-# that leaves hold to the routed design is held to setup alone.
+# Detailed routing follows only where setup is nearly met and hold is met,
+# or missed by no more than the level leaves to its repair round on the
+# routed design: a wider miss is mended on the placement, where it is
+# cheaper. A level that leaves hold to the routed design is held to setup
+# alone.
 set setup [worst_slack -max -corner ss]
 set hold [tcl::mathfunc::min {*}[lmap corner {ss tt ff} { worst_slack -min -corner $corner }]]
-if {$setup < $::env(ROUTE_LEAST_SETUP) || ($::env(GROUTE_REPAIR) eq "all" && $hold < 0)} {
+if {$setup < $::env(ROUTE_LEAST_SETUP) ||
+    ($::env(GROUTE_REPAIR) eq "all" && $hold < $::env(ROUTE_LEAST_HOLD))} {
   error [format "global route: setup %.1f ps, hold %.1f ps; not routed in detail" $setup $hold]
 }

@@ -71,7 +71,7 @@ export SCAN_ROW_BIN     = 2.7
 # Setup is repaired before legalization (margin in ps), since synthesis
 # sizes the top without the partitions' timing models.
 PLACE_VARIABLES = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED WEST_UNITS TOP_WEST_STRIP TOP_EDGE_GAP \
-                  SETUP_REPAIR_PASSES SETUP_REPAIR_MARGIN
+                  SETUP_REPAIR_PASSES SETUP_REPAIR_MARGIN NOISE_CURES
 export PLACE_DENSITY       = 0.60
 export WEST_UNITS          = u_axi?.out_* u_axi?.skid_* u_axi?.head_* u_axi?.aw_* u_axi?.ar_* u_axi?.b_* u_axi?.bvalid* u_axi?.*ready_q*
 export MIN_ROUTING_LAYER   = M2
@@ -79,6 +79,7 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_SEED          = 1
 export SETUP_REPAIR_PASSES = 10
 export SETUP_REPAIR_MARGIN = 20
+export NOISE_CURES         = 0
 
 # CLOCK TREE
 # One clk_mc tree from the west port over the top's registers, clock gates
@@ -88,7 +89,7 @@ export SETUP_REPAIR_MARGIN = 20
 # leaves.
 CTS_VARIABLES = PARTITION_VIEWS FORWARDED_CLOCK_PORT MEMORY_CELLS MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
                 CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_MAX_SKEW CLOCK_MAX_SLEW SETUP_MARGIN HOLD_MARGIN \
-                MEMORY_CLOCK_BUFFER
+                MEMORY_CLOCK_BUFFER NOISE_CURES
 export PARTITION_VIEWS
 export FORWARDED_CLOCK_PORT = dfi*_clk
 export MEMORY_CELLS         = fakeram7_64x256 fakeregfile_128x64
@@ -104,23 +105,24 @@ export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 
 # ROUTING
 # Signals on M2 to M7, over the partitions on M7 and on the third of the M6
-# tracks that each partition leaves free for the spine. Detailed routing
-# starts only within 5% of the clk_mc period of setup at SS, which this
-# first full pass of the top does not hold to. On global routes the hold
-# repair wanted 13,000 buffers, and the incremental route of its changes,
-# and later of the setup repair's alone, overflowed (runs 010 and 012), so
-# the top is routed without repair on global routes or in the repair
-# round, and its setup and hold misses stay open. Unrepaired, global
-# routes read -770.8 ps at SS (run 012); the gate is opened to -800 ps.
-# The detailed router runs to its stock limit of passes. Its violations
-# are listed as open if any are left.
-ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP \
-                  ROUTE_ITERATIONS ROUTE_CALLS ROUTE_SEED GROUTE_REPAIR ECO_REPAIR ROUTE_OPEN_VIOLATIONS
+# tracks that each partition leaves free for the spine. The tool's repair
+# against crosstalk over hardened blocks is off (NOISE_CURES = 0): on global
+# routes it added 100,515 buffers, which the incremental route could not
+# carry (runs 012 and 013). Without it the whole repair on global routes
+# took setup at SS from -444.8 ps to -56.8 ps, 5.1% of the period, so
+# detailed routing starts from -60 ps and from -10 ps of hold at any
+# corner (-6.2 ps at FF in that trial), and the repair round on the routed
+# design takes the rest. Violations that the router leaves are listed as
+# open.
+ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP ROUTE_LEAST_HOLD \
+                  ROUTE_ITERATIONS ROUTE_CALLS ROUTE_SEED GROUTE_REPAIR ECO_REPAIR ROUTE_OPEN_VIOLATIONS \
+                  NOISE_CURES
 export ROUTING_ADJUSTMENT = 0.2
-export ROUTE_LEAST_SETUP  = -800
+export ROUTE_LEAST_SETUP  = -60
+export ROUTE_LEAST_HOLD   = -10
 export ROUTE_ITERATIONS   = 64
 export ROUTE_CALLS        = 3
-export GROUTE_REPAIR      = none
-export ECO_REPAIR         = 0
+export GROUTE_REPAIR      = all
+export ECO_REPAIR         = 1
 export ROUTE_OPEN_VIOLATIONS = 1
 export ROUTE_SEED         = 1
