@@ -75,7 +75,8 @@
       "+test=bursts",
       "+test=refresh",
       "+test=write_latency",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=read_priority"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40

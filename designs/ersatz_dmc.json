@@ -85,7 +85,8 @@
       "+test=bursts",
       "+test=refresh",
       "+test=write_latency",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=read_priority"
     ],
     "timescale": "1ns/1ps"
   },

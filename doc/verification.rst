@@ -211,6 +211,15 @@ outstanding.
        the age cap", and the scoreboard on every beat. The order in ``store_at_read_issue`` is
        free for its swept write. ``load_stores_in_drain`` runs in bank 0 and again in bank 12,
        because each bank group has its own part of the write queue.
+   * - read_priority
+     - a write drain in channel 0 kept going by both ports (row hits to bank 5 from port 0, to
+       banks 0 and 8 from port 1). Under it, nine reads of bank 2 and, 160 cycles later, a row
+       miss in bank 5 that takes read-queue entry 9. Then, with T_WTR 63, thirteen reads of bank
+       2, a row hit in bank 13 that takes entry 13, an 8-byte write to its line (write entry 12)
+       and a read of that line after the write's B
+     - the miss reaching the DRAM within 17 x AGE_CAP + max(T_WR + T_RP + T_RCD, T_WTR) + 12
+       cycles of its AR, 349 at the reset values, the hit within T_WTR + 12 cycles of the
+       write's B, and the hit's old bytes. Partition survivors 5, 19 and 20.
 
 Allowances
 ----------
@@ -253,6 +262,18 @@ A few figures are the bench's own, because the contract does not give them:
 * Under a read stream that never pauses, writes to one bank group drain only while that group's
   share of the write queue is full, so all but the last three of them must reach the DRAM
   before the stream ends.
+* An entry is marked aged at most 17 x AGE_CAP cycles after it enters its channel, and from
+  then on it goes first (*Ersatz-DMC block specification*, Scheduling, "Aged misses"). For a row
+  miss under a drain the read_priority bound adds the PRE's wait of T_WR after the bank's last
+  WR, T_RP and T_RCD, or T_WTR where that is longer, and the 12 cycles of the read hit bound.
+* In a drain, a read that a queued write waits on is due at once. The rule is a finding of the
+  message and pipeline models (*Protocol models*, Findings, "Waited-on read in a drain") and
+  is not in the Scheduling list of the specification. The write's B is taken as the latest time
+  at which it entered the channel. The read then waits at most T_WTR after the last WR.
+* The read queue takes its lowest free entry, which the contract does not state. read_priority
+  places its reads by that rule and checks what it can see: every older read issues more than
+  16 cycles after the placed read's AR, and in the aged case before that read can be past the
+  cap.
 
 Not checked
 -----------
@@ -284,6 +305,12 @@ the previous bench, and the workload run alone took 3.3 to 3.7 s against 3.0 s. 
 run measures 42.60 GB/s from the sign-off command's start of all ones and 43.63 GB/s in the
 four-state simulator.
 
+The read_priority run was added later. It passes in both simulators, and the other twelve
+still pass. It simulates 2,143 cycles and took 0.7 to 1.1 s of Verilator CPU time. In one pass of
+all thirteen on a loaded machine, ``make bench-verilator`` took 35.3 s together, 34.6 s of
+them for the twelve. Its two figures, 332 and 68 cycles, stay the same with ``+seed`` 1 to 5
+and with random starts 1 to 3.
+
 Mutant verdicts
 ~~~~~~~~~~~~~~~
 
@@ -299,6 +326,8 @@ draw                             bar              previous bench   this bench,  
 ``dmc_channel``, all modules     26 of 30         17               22               25
 ``dmc_channel``, control logic   14 of 20         13               16               18
 ================================ ================ ================ ================ ================
+
+These draws predate the read_priority run, and the command has not judged either draw with it.
 
 The top's middle columns were taken on the RTL before the reorder buffer's return buses were
 chained (commit 278fe8e). On the RTL of that commit, with this bench, the command's check on
@@ -346,13 +375,14 @@ Partition survivors
 Each survivor below was first judged by the command on the workload run alone. With the
 twelve runs, 6, 18, 29, 90 and 108 are caught as well. Where a note below says
 "tried", the change was made on a scratch copy of the RTL in every channel and the run named
-was seen to pass with it.
+was seen to pass with it. Where it says "caught", the run named failed with the change and
+passed without it, in Verilator and in the four-state simulator.
 
 === ============================= ================================== ==========================
 no. place                         change                             reason
 === ============================= ================================== ==========================
-5   write_queue.v:130             write entry 12 never held behind   the write's read is made
-                                  an older read of its line          urgent and goes first
+5   write_queue.v:130             write entry 12 never held behind   caught by read_priority
+                                  an older read of its line
 6   request_intake.v:271          a released line number's bit 1     release order only, see
                                   inverted                           below
 7   dfi_interface.v:81            ``dfi_cs_p0`` not reset            low before every
@@ -360,9 +390,9 @@ no. place                         change                             reason
 8   clock_gate.v:9                write-data clock gate always on    no rule for idle data
 18  age_matrix.v:37               an age bit's clock gate enable     read entries 23 and 28
                                   inverted                           never meet in order
-19  command_scheduler.v:272       read entry 9 left out of the       timing only, no bound
+19  command_scheduler.v:272       read entry 9 left out of the       caught by read_priority
                                   aged-read flag
-20  command_scheduler.v:376       read entry 13's urgency ignored    timing only, no bound
+20  command_scheduler.v:376       read entry 13's urgency ignored    caught by read_priority
 29  bank_state.v:116              tFAW slot 1 read as slot 3         refresh run only
 90  command_scheduler.v:252       the aged-read flag held in reset   refresh run only
 101 command_scheduler.v:332       refresh PRE only when forced       refresh run only
@@ -374,7 +404,9 @@ no. place                         change                             reason
 
 * 5. A write that enters behind a queued read of its line makes that read urgent, so the read
   goes first whenever it is ready. The hold only matters when the read is not ready and the
-  write is, for example behind T_WTR, and no run builds that case with the write in entry 12.
+  write is, for example behind T_WTR. In read_priority the read waits out T_WTR 63, and a
+  second read of the line makes the write due in the meantime. Caught: the write in entry 12
+  issues first and the first read returns the write's bytes.
 * 6. Not tried. We expect that the wrong line of a pair is released and its partner later in
   its place, so that every line is still freed once. A line would then be reused early only
   when the free list is nearly empty, and no run fills a write-buffer bank to that point.
@@ -382,15 +414,23 @@ no. place                         change                             reason
   the quiet checks begin, and after a reset in traffic no command has issued for 96 cycles
   when clk_dfi stops. The top's mutant 19, the output of the synchronizer that clears it held
   high, was tried in every channel and passes copy_latency from zeros, all ones and random
-  starts.
+  starts. Tried again with read_priority and smoke: Verilator passes from zeros, all ones and
+  random starts. The four-state simulator fails every run at the first quiet check, because
+  ``dfi_cs_p0`` is still unknown when the partition reset begins. Of four two-state runs from
+  random starts, the one with seed 3 fails because the flip-flop is left high. The contract
+  states no rule for the DFI before the partition reset, so no run checks it earlier.
 * 8. The gate changes ``dfi_wrdata`` and ``dfi_wrdata_mask`` only while ``dfi_wrdata_en`` is
   low. doc/interface.rst does not say that they hold there.
 * 18. Entry 28 must be queued and older while entry 23 is taken again. The read queue only
   refills an entry about 25 cycles after its RD, by which time every later entry of the first
   fill has issued, so the two never meet in that order.
-* 19 and 20. One read-queue entry's aged or urgent flag only changes when a read waits, with
-  no bound in the contract. A test needs entry 9 or 13 to be the only aged or urgent read while
-  the other entries are held.
+* 19 and 20. The aged-read and urgent-read flags only matter when writes would otherwise keep
+  a read from issuing, and the entry must be the only aged or urgent read. read_priority builds
+  both cases under a drain that does not end while they run. Caught: with entry 9 left out,
+  the writes keep their class and the miss reached the DRAM 763 cycles after its AR, against a
+  bound of 349 (332 without the change). With entry 13's urgency ignored, the read waited
+  until it was past the cap, 245 to 246 cycles after the write's B against a bound of 75 (68
+  without the change).
 * 29 (slots 0 and 1), 90 and 101 were caught by hand by the refresh run, and 102 by smoke, on
   the previous bench. The partition's configuration does not run them. The read hit in bank
   14 at the end of the workload run does not show 102 in the command's run, and we have not
@@ -426,4 +466,4 @@ mk/bench.mk, after the RTL, and these plusargs::
 
   "+test=smoke", "+test=workload", "+test=reset_mc", "+test=reset_apb", "+test=apb_update",
   "+test=copy_latency", "+test=hazards", "+test=column_stream", "+test=bursts",
-  "+test=refresh", "+test=write_latency", "+test=counterexamples"
+  "+test=refresh", "+test=write_latency", "+test=counterexamples", "+test=read_priority"

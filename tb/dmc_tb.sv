@@ -256,6 +256,7 @@ module dmc_tb;
       "refresh":       test_refresh();
       "write_latency": test_write_latency();
       "counterexamples": test_counterexamples();
+      "read_priority": test_read_priority();
       default:         report_error({"unknown test ", test_name});
     endcase
     finish_run();
@@ -1355,6 +1356,176 @@ module dmc_tb;
       end
       @(posedge clk_mc);
     end
+  endtask
+
+  // READ PRIORITY
+  // A write drain fed by both ports holds every ordinary read of channel 0 back. Port 0 writes row hits to bank 5 and
+  // port 1 to banks 0 and 8, which leaves bank group 3's share of the write queue empty. A read takes the lowest free
+  // entry of the read queue, so a read sent behind nine or thirteen reads that the drain holds lands in entry 9 or 13.
+  localparam int PRIORITY_ROW = 18'h2A0;
+
+  bit priority_stop;
+
+  task automatic priority_writes(int port, int first_bank, int second_bank);
+    int serial;
+    while (!priority_stop) begin
+      if (agents[port].aw_queue.size() < 4) begin
+        void'(write_line(port, port * 8 + serial % 8, line_at(0, serial % 2 ? second_bank : first_bank, PRIORITY_ROW,
+                                                              16 + serial % 16)));
+        serial++;
+      end
+      @(posedge clk_mc);
+    end
+  endtask
+
+  task automatic start_priority_writes();
+    priority_stop = 0;
+    fork
+      priority_writes(0, 5, 5);
+      priority_writes(1, 0, 8);
+    join_none
+    wait_cycles(100);
+  endtask
+
+  // The older reads must still be queued when the read arrives, or the read did not take the entry after them
+  task automatic check_entry(string what, int entry, axi_burst older[$], axi_burst read);
+    line_t line;
+    foreach (older[index]) begin
+      line = older[index].reads[0].line;
+      if (!dram_last_rd.exists(line) || dram_last_rd[line] <= read.handshake_cycle + queue_delay) begin
+        report_error($sformatf("set-up: the read of %s issued before the %s arrived, which therefore missed entry %0d",
+                               line_text(line), what, entry));
+      end
+    end
+  endtask
+
+  task automatic test_read_priority();
+    int       banks[5] = '{0, 2, 5, 8, 13};
+    axi_burst opened[5];
+    cycle_limit = 8000;
+    power_on_reset();
+
+    // Refreshes would add T_RFCPB to the bounds below
+    set_register(T_REFIPB, 4095);
+    wait_landed();
+    foreach (banks[index]) opened[index] = read_line(0, index, line_at(0, banks[index], PRIORITY_ROW, 15));
+    foreach (opened[index]) wait_read(opened[index]);
+
+    aged_read_case();
+    urgent_read_case();
+    drain_and_check();
+  endtask
+
+  // A row miss in bank 5, held by the drain and by the queued write hits to the bank's open row, sits in entry 9. The
+  // reads in entries 0 to 8 are past the cap and issue before it is, so it is then the only aged read. It enters the
+  // channel 3 cycles after its AR and is marked aged at most 17 x AGE_CAP cycles later. From then on it goes first. Its
+  // PRE waits at most T_WR after the bank's last WR, its RD follows after T_RP and T_RCD, and T_WTR has passed by then
+  // unless it is the longer. With the intake, pick, DFI and phase cycles of HIT_ALLOWANCE the bound from the AR is
+  //   17 x AGE_CAP + max(T_WR + T_RP + T_RCD, T_WTR) + HIT_ALLOWANCE,
+  // 349 cycles at the reset values.
+  task automatic aged_read_case();
+    axi_burst older[$];
+    axi_burst aged;
+    line_t    line;
+    line_t    older_line;
+    int       age_cap;
+    int       row_time;
+    longint   bound;
+    longint   waited;
+    age_cap = config_mirror.in_force(AGE_CAP, cycle);
+    row_time = config_mirror.in_force(T_WR, cycle) + config_mirror.in_force(T_RP, cycle) + config_mirror.in_force(T_RCD, cycle);
+    if (config_mirror.in_force(T_WTR, cycle) > row_time) row_time = config_mirror.in_force(T_WTR, cycle);
+    bound = 17 * age_cap + row_time + HIT_ALLOWANCE;
+    line = line_at(0, 5, PRIORITY_ROW + 1, 0);
+    start_priority_writes();
+
+    for (int index = 0; index < 9; index++) older.push_back(read_line(0, index, line_at(0, 2, PRIORITY_ROW, index)));
+    while (older[$].handshake_cycle < 0) @(posedge clk_mc);
+
+    // The older reads are past the cap 16 x AGE_CAP cycles after they arrive and then take about 50 cycles to issue.
+    // Sending the miss 10 x AGE_CAP cycles after them keeps both margins near 100 cycles at the reset value.
+    wait_cycles(10 * age_cap);
+    aged = read_line(0, 9, line);
+    while (aged.handshake_cycle < 0) @(posedge clk_mc);
+    while (!dram_last_rd.exists(line) && cycle < aged.handshake_cycle + 2 * bound) @(posedge clk_mc);
+    priority_stop = 1;
+    wait_read(aged);
+    wait_idle();
+
+    if (!dram_last_rd.exists(line)) return;
+    waited = dram_last_rd[line] - aged.handshake_cycle;
+    $display("read priority: the aged row miss in read entry 9 reached the DRAM %0d cycles after its AR (at most %0d)",
+             waited, bound);
+    if (waited > bound) begin
+      report_error($sformatf("a row miss past the age cap, in read entry 9 under a write drain, reached the DRAM %0d cycles after its AR (at most %0d)",
+                             waited, bound));
+    end
+    check_entry("aged row miss", 9, older, aged);
+    foreach (older[index]) begin
+      older_line = older[index].reads[0].line;
+      if (dram_last_rd[older_line] >= aged.handshake_cycle + 16 * age_cap) begin
+        report_error($sformatf("set-up: the read of %s issued after the row miss in entry 9 could be past the cap",
+                               line_text(older_line)));
+      end
+    end
+  endtask
+
+  // A row hit in bank 13 sits in entry 13, held by the drain. An 8-byte write to its line then waits on it, which makes
+  // the read due at once. The write enters the channel before its B, the other writes stop within two cycles, and the
+  // RD follows the last WR by T_WTR, so it must reach the DRAM within T_WTR + HIT_ALLOWANCE cycles of the B. The write
+  // takes write entry 12, the first of bank group 3. T_WTR is raised to 63 so that a read of the line sent after the B
+  // still finds the write queued and makes it due as well. The first read must return the old bytes all the same.
+  task automatic urgent_read_case();
+    axi_burst older[$];
+    axi_burst urgent;
+    axi_burst write;
+    axi_burst later;
+    line_t    line;
+    longint   first_rd;
+    longint   bound;
+    longint   waited;
+    set_register(T_WTR, 63);
+    wait_landed();
+    bound = config_mirror.in_force(T_WTR, cycle) + HIT_ALLOWANCE;
+    line = line_at(0, 13, PRIORITY_ROW, 3);
+    start_priority_writes();
+
+    for (int index = 0; index < 13; index++) older.push_back(read_line(0, index, line_at(0, 2, PRIORITY_ROW, index)));
+    urgent = read_line(0, 13, line);
+    while (urgent.handshake_cycle < 0) @(posedge clk_mc);
+    wait_cycles(queue_delay);
+
+    agents[1].hazard_hold = 0;
+    write = new_burst(1, 1, 60, address_of_line(line) + 8, 0, 3, BURST_INCR);
+    fill_write(write, 0);
+    send(write);
+    wait_write(write);
+    agents[1].hazard_hold = 1;
+    later = read_line(1, 61, line);
+
+    while (!dram_rd_count.exists(line) && cycle < write.b_cycle + 2 * 16 * config_mirror.in_force(AGE_CAP, cycle)) begin
+      @(posedge clk_mc);
+    end
+    first_rd = dram_rd_count.exists(line) ? dram_last_rd[line] : -1;
+    priority_stop = 1;
+    wait_read(urgent);
+    wait_read(later);
+    wait_idle();
+    if (first_rd < 0 && dram_rd_count.exists(line)) first_rd = dram_last_rd[line];
+    if (first_rd < 0) return;
+
+    waited = first_rd - write.b_cycle;
+    $display("read priority: the read in read entry 13 reached the DRAM %0d cycles after the B of the write behind it (at most %0d)",
+             waited, bound);
+    if (first_rd <= write.b_cycle) begin
+      report_error($sformatf("set-up: the read of %s issued before the write behind it had its B", line_text(line)));
+    end else if (waited > bound) begin
+      report_error($sformatf("a read in read entry 13 that a write waits on reached the DRAM %0d cycles after the write's B, in a drain (at most %0d)",
+                             waited, bound));
+    end
+    check_entry("read that a write waits on", 13, older, urgent);
+    set_register(T_WTR, REGISTER_RESET[T_WTR]);
+    wait_landed();
   endtask
 
   // Reads to two rows per bank, so that hits queue behind misses; the DRAM model checks every PRE
