@@ -1,3 +1,4 @@
+import fnmatch
 import os
 
 import pya
@@ -5,8 +6,13 @@ import pya
 def_file = globals()["def"]
 out_file = globals()["out"]
 tech_file = os.environ["KLAYOUT_TECH"]
-lef_files = os.environ["TECH_LEF"].split() + os.environ["SC_LEF"].split() + os.environ.get("EXTRA_LEF", "").split()
-gds_files = os.environ["CELL_GDS"].split() + os.environ.get("EXTRA_GDS", "").split()
+# Paths in full, since the reader takes a relative LEF path from the DEF's
+# folder and makes an empty cell for a macro that it does not find
+lef_files = [os.path.abspath(path) for path in
+             os.environ["TECH_LEF"].split() + os.environ["SC_LEF"].split() + os.environ.get("EXTRA_LEF", "").split()]
+gds_files = [os.path.abspath(path) for path in os.environ["CELL_GDS"].split()]
+block_files = [os.path.abspath(path) for path in os.environ.get("BLOCK_GDS", "").split()]
+empty_patterns = os.environ.get("GDS_ALLOW_EMPTY", "").split()
 
 # DEF AND LEF
 # The technology's layer map, with the LEF paths given in full, since the
@@ -35,13 +41,27 @@ for path in gds_files:
         target.copy_tree(cell)
         replaced.add(cell.name)
 
-# Every standard cell in use must have been found
+# HARDENED BLOCKS
+# A block's GDS holds the kit's cells as well, so it is read into the
+# layout, where each of its cells overwrites the one of the same name.
+for path in block_files:
+    library = pya.Layout()
+    library.read(path)
+    names = {cell.name for cell in library.each_cell()}
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(path, block_options)
+    replaced.update(names)
+
+# Every cell in use must have been found, but for the macros that the kit
+# ships without a drawn layout
 macros = set()
 for path in lef_files:
     with open(path) as lef:
         macros.update(line.split()[1] for line in lef if line.startswith("MACRO "))
 used = {layout.cell(index).name for index in top.called_cells()}
-missing = sorted(used & macros - replaced)
+missing = sorted(name for name in used & macros - replaced
+                 if not any(fnmatch.fnmatch(name, pattern) for pattern in empty_patterns))
 if missing:
     raise SystemExit(f"no drawn layout for {len(missing)} cells, such as {missing[0]}")
 

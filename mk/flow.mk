@@ -79,7 +79,7 @@ $(eval $(call layout_stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,FILL_CELLS)
 
 # GDS
 # The final DEF with the drawn cells merged in, by KLayout
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/merge_gds.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/merge_gds.py $(BLOCK_GDS)
 	KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
 	  klayout -zz -r flow/merge_gds.py -rd def=$(BUILD_DIR)/final.def -rd out=$@ > $(BUILD_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }

@@ -25,6 +25,12 @@ export EXTRA_LEF       = $(SRAM_LEF) $(PARTITION_VIEWS)/$(PARTITION_NAME).lef
 export EXTRA_LIB_FILES = $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION_NAME)_ss.lib
 export EQUIV_CLOCKS         = clk_mc pclk
 
+# GDS
+# The routed partition's GDS goes into the top's. The kit ships the
+# memories without a drawn layout, so they keep their LEF view.
+export BLOCK_GDS       = $(BUILD)/$(PARTITION_NAME)/final.gds
+export GDS_ALLOW_EMPTY = fakeram7_* fakeregfile_*
+
 # FLOORPLAN
 # A west strip for the AXI and APB ports and their logic, then two rows of
 # four partitions around a band of memories. The die follows from the
