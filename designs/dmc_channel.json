@@ -75,8 +75,7 @@
       "+test=bursts",
       "+test=refresh",
       "+test=write_latency",
-      "+test=counterexamples",
-      "+test=read_priority"
+      "+test=counterexamples"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40

@@ -212,7 +212,9 @@ outstanding.
        free for its swept write. ``load_stores_in_drain`` runs in bank 0 and again in bank 12,
        because each bank group has its own part of the write queue.
    * - read_priority
-     - a write drain in channel 0 kept going by both ports (row hits to bank 5 from port 0, to
+     - also the end of the counterexamples run, after its ten cases, with AGE_CAP back at its
+       reset value, since the sign-off configuration allows twelve runs. A write drain in
+       channel 0 kept going by both ports (row hits to bank 5 from port 0, to
        banks 0 and 8 from port 1). Under it, nine reads of bank 2 and, 160 cycles later, a row
        miss in bank 5 that takes read-queue entry 9. Then, with T_WTR 63, thirteen reads of bank
        2, a row hit in bank 13 that takes entry 13, an 8-byte write to its line (write entry 12)
@@ -305,11 +307,14 @@ the previous bench, and the workload run alone took 3.3 to 3.7 s against 3.0 s. 
 run measures 42.60 GB/s from the sign-off command's start of all ones and 43.63 GB/s in the
 four-state simulator.
 
-The read_priority run was added later. It passes in both simulators, and the other twelve
-still pass. It simulates 2,143 cycles and took 0.7 to 1.1 s of Verilator CPU time. In one pass of
-all thirteen on a loaded machine, ``make bench-verilator`` took 35.3 s together, 34.6 s of
-them for the twelve. Its two figures, 332 and 68 cycles, stay the same with ``+seed`` 1 to 5
-and with random starts 1 to 3.
+The read_priority cases were added later. On their own (``+test=read_priority``) they pass in
+both simulators, simulate 2,143 cycles and took 0.7 to 1.1 s of Verilator CPU time, and their
+two figures, 332 and 68 cycles, stay the same with ``+seed`` 1 to 5 and with random starts 1
+to 3. The sign-off command allows twelve runs, so the counterexamples run ends with them,
+where they read 334 and 67 cycles in the four-state simulator. The counterexamples run with
+them passes in both simulators, and the other eleven runs are unchanged. On copies of the RTL
+with survivors 5, 19 and 20 made by hand, the counterexamples run fails with them, as
+described below.
 
 Mutant verdicts
 ~~~~~~~~~~~~~~~
@@ -327,7 +332,8 @@ draw                             bar              previous bench   this bench,  
 ``dmc_channel``, control logic   14 of 20         13               16               18
 ================================ ================ ================ ================ ================
 
-These draws predate the read_priority run, and the command has not judged either draw with it.
+These draws predate the read_priority cases, and the command has not judged either draw with
+them.
 
 The top's middle columns were taken on the RTL before the reorder buffer's return buses were
 chained (commit 278fe8e). On the RTL of that commit, with this bench, the command's check on
@@ -420,7 +426,7 @@ no. place                         change                             reason
   random starts, the one with seed 3 fails because the flip-flop is left high. The contract
   states no rule for the DFI before the partition reset, so no run checks it earlier.
 * 8. The gate changes ``dfi_wrdata`` and ``dfi_wrdata_mask`` only while ``dfi_wrdata_en`` is
-  low. doc/interface.rst does not say that they hold there.
+  low. The interface document does not say that they hold there.
 * 18. Entry 28 must be queued and older while entry 23 is taken again. The read queue only
   refills an entry about 25 cycles after its RD, by which time every later entry of the first
   fill has issued, so the two never meet in that order.
@@ -430,7 +436,8 @@ no. place                         change                             reason
   the writes keep their class and the miss reached the DRAM 763 cycles after its AR, against a
   bound of 349 (332 without the change). With entry 13's urgency ignored, the read waited
   until it was past the cap, 245 to 246 cycles after the write's B against a bound of 75 (68
-  without the change).
+  without the change). At the end of the counterexamples run the same copies read 765 and 242
+  cycles, and the copy of survivor 5 returned the write's bytes to the older read.
 * 29 (slots 0 and 1), 90 and 101 were caught by hand by the refresh run, and 102 by smoke, on
   the previous bench. The partition's configuration does not run them. The read hit in bank
   14 at the end of the workload run does not show 102 in the command's run, and we have not
@@ -466,4 +473,4 @@ mk/bench.mk, after the RTL, and these plusargs::
 
   "+test=smoke", "+test=workload", "+test=reset_mc", "+test=reset_apb", "+test=apb_update",
   "+test=copy_latency", "+test=hazards", "+test=column_stream", "+test=bursts",
-  "+test=refresh", "+test=write_latency", "+test=counterexamples", "+test=read_priority"
+  "+test=refresh", "+test=write_latency", "+test=counterexamples"

@@ -4,7 +4,7 @@ BENCH_TOP    = dmc_tb
 DESIGN_TOP   = ersatz_dmc
 BENCH_DIR    = $(BUILD)/bench
 BENCH_TESTS  = smoke workload reset_mc reset_apb apb_update copy_latency hazards \
-               column_stream bursts refresh write_latency counterexamples read_priority
+               column_stream bursts refresh write_latency counterexamples
 BENCH_PERIOD = +period_ns=1.111
 
 # More plusargs for every run, such as +seed=N

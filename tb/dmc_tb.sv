@@ -1400,12 +1400,19 @@ module dmc_tb;
   endtask
 
   task automatic test_read_priority();
-    int       banks[5] = '{0, 2, 5, 8, 13};
-    axi_burst opened[5];
     cycle_limit = 8000;
     power_on_reset();
+    read_priority_cases();
+    drain_and_check();
+  endtask
+
+  // The sign-off configuration allows twelve runs, so the counterexamples run also ends with these cases
+  task automatic read_priority_cases();
+    int       banks[5] = '{0, 2, 5, 8, 13};
+    axi_burst opened[5];
 
     // Refreshes would add T_RFCPB to the bounds below
+    set_register(AGE_CAP, REGISTER_RESET[AGE_CAP]);
     set_register(T_REFIPB, 4095);
     wait_landed();
     foreach (banks[index]) opened[index] = read_line(0, index, line_at(0, banks[index], PRIORITY_ROW, 15));
@@ -1413,7 +1420,8 @@ module dmc_tb;
 
     aged_read_case();
     urgent_read_case();
-    drain_and_check();
+    set_register(T_REFIPB, REGISTER_RESET[T_REFIPB]);
+    wait_landed();
   endtask
 
   // A row miss in bank 5, held by the drain and by the queued write hits to the bank's open row, sits in entry 9. The
@@ -1854,7 +1862,7 @@ module dmc_tb;
 
   task automatic test_counterexamples();
     bit [9:0] chosen;
-    cycle_limit = 40000;
+    cycle_limit = 48000;
     power_on_reset();
     set_register(AGE_CAP, 255);
     wait_landed();
@@ -1869,6 +1877,8 @@ module dmc_tb;
     if (chosen[7]) case_load_at_write_issue();
     if (chosen[8]) case_store_at_read_issue();
     if (chosen[9]) case_copy_with_read_issue();
+    drain_and_check();
+    if (!$value$plusargs("cases=%h", chosen)) read_priority_cases();
     drain_and_check();
   endtask
 

@@ -24,7 +24,7 @@ Nothing is signed off. The figures below come from the runs named in [runs/](run
 the commit that its record gives. The RTL is frozen at commit 278fe8e (doc/spec.rst, RTL
 freeze), with the partition's die of 115.992 x 77.760 um and the top's of 575.856 x 326.160 um.
 
-- Closed: the RTL of both levels at full size; all thirteen testbench runs pass on it; the
+- Closed: the RTL of both levels at full size; all twelve testbench runs pass on it; the
   protocol models pass; the partition is routed to GDS with its views, and its whole sign-off
   run passes every check but mutants (run 011); the project's own checks pass on the routed
   partition (clock tree, hold and SLVT shares, scan shift, four-state reset, DFI launch), and
