@@ -48,10 +48,32 @@ proc is_buffer {inst} {
   return [string match "BUF*" [[$inst getMaster] getName]]
 }
 
+# Only buffers of clk_mc's own tree serve, reached from the port through
+# buffers alone. A buffer behind a clock gate or on the pclk tree would
+# clock the memory by another gate or clock: the first pass took such
+# buffers for 9 of the 18 memories, and their read data came out wrong in
+# the sign-off command's gate-level runs (run 014).
+set tree_nets [dict create [$clock_net getName] $clock_net]
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && ![dict exists $tree_nets [$next getName]]} {
+        dict set tree_nets [$next getName] $next
+        lappend pending $next
+      }
+    }
+  }
+}
+
 set upper_buffers {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
-  if {![is_buffer $inst] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+  if {![is_buffer $inst] || [$output getNet] eq "NULL" || ![dict exists $tree_nets [[$output getNet] getName]]} {
     continue
   }
   set drives_registers 0
@@ -65,7 +87,8 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]] &&
+        [dict exists $tree_nets [[[[$iterm getInst] findITerm A] getNet] getName]]} {
       dict set upper_buffers [[$iterm getInst] getName] [$iterm getInst]
     }
   }
