@@ -63,6 +63,15 @@ stage = "layout"
 reason = "chains are swapped in after the floorplan and stitched by location after global placement"
 
 # RESETS AND APB
+# Each partition takes rst_mc_n at its pin and releases it through its own
+# sync_reset, which the partition's sign-off run judges.
+[[crossing]]
+scheme = "other"
+from = ["rst_mc_n"]
+to = ["u_channel*"]
+modes = ["func"]
+reason = "each partition synchronizes rst_mc_n itself (sync_reset in dmc_channel), judged by the partition's own run"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_mc_n", "preset_n"]
@@ -79,3 +88,22 @@ reason = "toggle handshake of the timing-register copy between pclk and clk_mc, 
 scheme = "qualified"
 from = ["u_regs.snapshot"]
 reason = "the snapshot is held from the request toggle until the acknowledge returns, and clk_mc takes it when the synchronized toggle changes"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi0_bresp", "axi0_rresp", "axi1_bresp", "axi1_rresp"]
+reason = "BRESP and RRESP are always OKAY (Interfaces, AXI slave ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register holds one field in bits 11 to 0, and the other bits of a write are ignored (Interfaces, APB registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi0_araddr[36]", "axi0_araddr[37]", "axi0_araddr[38]", "axi0_araddr[39]",
+         "axi0_awaddr[36]", "axi0_awaddr[37]", "axi0_awaddr[38]", "axi0_awaddr[39]",
+         "axi1_araddr[36]", "axi1_araddr[37]", "axi1_araddr[38]", "axi1_araddr[39]",
+         "axi1_awaddr[36]", "axi1_awaddr[37]", "axi1_awaddr[38]", "axi1_awaddr[39]"]
+reason = "only address bits 35 to 6 select a line, and bits 39 to 36 are ignored (Interfaces, Address map)"
