@@ -94,7 +94,14 @@ The top's netlist and the partition's netlist are linked with the hierarchy kept
 of its own: the top's constraints for the mode, the top's SPEF, and the partition's SPEF read with
 ``-path`` for each copy. The check fails on a loaded net without parasitics, where the mode does
 not hold it constant, and on a missing tree. It passes when the worst setup and hold slack of all
-six sessions are 0 or more, and writes the worst paths of each.
+six sessions, on paths from register to register, are 0 or more, and writes the worst paths of
+each.
+
+Ports are left out. Their budgets count from a reference register that the constraints pick at
+the clock's mean arrival, and in the flat netlist that register can be one of a partition's
+clk_dfi registers, whose clock the check moves onto the divider's gate. On the top of run 014
+the budgets then counted from an ideal clock at SS, and an AXI input read -381.2 ps of hold.
+The sign-off command times the ports on the top against its own tree.
 
 The top's constraints declare each divided clock on the copy's ``dfi_clk`` pin, where the
 partition's timing model has it. In the flat netlist that pin lies behind the clk_dfi registers,
