@@ -115,16 +115,18 @@ export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 # against crosstalk over hardened blocks is off (NOISE_CURES = 0): on global
 # routes it added 100,515 buffers, which the incremental route could not
 # carry (runs 012 and 013). Without it the whole repair on global routes
-# took setup at SS from -444.8 ps to -56.8 ps, 5.1% of the period, so
-# detailed routing starts from -60 ps and from -10 ps of hold at any
-# corner (-6.2 ps at FF in that trial), and the repair round on the routed
-# design takes the rest. Violations that the router leaves are listed as
+# took setup at SS from -444.8 ps to -56.8 ps, 5.1% of the period. With
+# the memories on clk_mc's own tree one path of an AXI port's beat lanes
+# into its output register read -99.3 ps (TNS -131.5 ps) there, where the
+# run before it read -17.7 ps and the repair round on the routed design
+# ended at +9.1 ps (run 014). Detailed routing starts from -100 ps and from
+# -10 ps of hold at any corner, and that round takes the rest. Violations that the router leaves are listed as
 # open.
 ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP ROUTE_LEAST_HOLD \
                   ROUTE_ITERATIONS ROUTE_CALLS ROUTE_SEED GROUTE_REPAIR ECO_REPAIR ROUTE_OPEN_VIOLATIONS \
                   NOISE_CURES
 export ROUTING_ADJUSTMENT = 0.2
-export ROUTE_LEAST_SETUP  = -60
+export ROUTE_LEAST_SETUP  = -100
 export ROUTE_LEAST_HOLD   = -10
 export ROUTE_ITERATIONS   = 64
 export ROUTE_CALLS        = 3
