@@ -444,7 +444,9 @@ The band is divided into four columns, one under each pair of partitions on a pi
 other with their pins across the logic channel, which holds the column's two bank units. The
 pins touch the macro's edge, and a via onto one needs its landing outside the macro, so the
 mirrored west macro's east edge stands 24 nm past the placement grid, which puts an M5 track
-12 nm inside it (run 012). The gaps between columns carry the spine's drops, and the two ``fakeregfile_128x64`` macros (8.36 x
+12 nm inside it (run 012). The pins are 24 nm rectangles on every M4 track of the macro's own
+grid, so each macro's origin lies on a multiple of 2.16 um, which puts every pin on a track
+of the top (run 013). The gaps between columns carry the spine's drops, and the two ``fakeregfile_128x64`` macros (8.36 x
 33.6 um) stand in the gaps between columns 0 and 1 and between 2 and 3.
 
 The reorder buffer's four banks pass the return buses along as a chain from bank 3 to bank 0,
@@ -664,9 +666,9 @@ Measured figures
 
 The figures below replace the planned values above. Each names the run that made it (runs/).
 The partition's come from its routed and extracted layout (run 003) and the sign-off timing run
-(run 005), confirmed by the whole sign-off run of its rebuilt layout (run 011). The top is
-routed with router violations that extraction refuses (run 012), so its timing figures come
-from estimated wires.
+(run 005), confirmed by the whole sign-off run of its rebuilt layout (run 011) and by its
+passing sign-off run with the current bench. The top's come from its final layout with the
+flow's extraction (run 014).
 
 ========================================== ======================= ===================================
 figure                                     planned                 measured
@@ -676,8 +678,9 @@ partition cell area after synthesis        4,400 um2               5,144 um2 (ru
 partition core                             107.03 x 71.28 um       114.9 x 76.7 um at 58.4% (run 001)
 partition utilization after routing        under 75%               72% (run 003)
 ``WRITE_QUEUE_DEPTH``                      24                      16
-top cells of its own                       18,000                  81,315 (synthesis in run 012,
-                                                                   RTL of commit 278fe8e)
+top cells of its own                       18,000                  81,245 by the sign-off
+                                                                   command's count (run 014, RTL of
+                                                                   commit 278fe8e)
 clk_mc insertion inside a partition        300 ps                  231 to 253 ps at SS (run 005)
 clk_mc skew inside a partition             25 ps                   27.9 ps (run 005)
 clk_dfi insertion and skew, partition      550 ps, 80 ps           234 to 242 ps, 11 ps (run 005)
@@ -687,13 +690,11 @@ partition setup and hold                   met                     +65.7 ps at S
                                                                    (run 005)
 throughput, workload run                   115.0 GB/s              43.21 GB/s (testbench, workload,
                                                                    commit 278fe8e)
-top setup and hold at SS, FF               met                     +38.0 and +6.5 ps after the tree,
-                                                                   -392.1 and -65.9 ps on global routes
-                                                                   without repair (run 012)
-clk_mc insertion and skew across block     595 ps, 100 ps          710.4 ps, 175.4 ps on estimated
-                                                                   wires (run 012)
-hold buffers, top                          under 10% of cell area  2.32% (run 012, routed database)
-top IR drop                                2%                      not measured: no extraction
+top setup and hold at SS, FF               met                     +56.3 ps at SS, +4.5 ps, extracted
+                                                                   by the flow (run 014)
+clk_mc insertion and skew across block     595 ps, 100 ps          487.8 ps, 93.3 ps (run 014)
+hold buffers, top                          under 10% of cell area  8.60% (run 014)
+top IR drop                                2%                      not yet measured (run 014)
 ========================================== ======================= ===================================
 
 RTL freeze

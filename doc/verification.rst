@@ -332,8 +332,11 @@ draw                             bar              previous bench   this bench,  
 ``dmc_channel``, control logic   14 of 20         13               16               18
 ================================ ================ ================ ================ ================
 
-These draws predate the read_priority cases, and the command has not judged either draw with
-them.
+With the read_priority cases at the end of the counterexamples run (commit 750775c), the
+partition's whole sign-off run catches 28 of 30 over all modules and 18 of 20 in control logic,
+and passes. Its survivors are 7 and 8 over all modules and 101 and 102 in control logic. The
+top's draw has not been judged with these cases by a run of the mutant check alone; its whole
+sign-off run of run 014 judges it.
 
 The top's middle columns were taken on the RTL before the reorder buffer's return buses were
 chained (commit 278fe8e). On the RTL of that commit, with this bench, the command's check on
@@ -342,7 +345,8 @@ configuration first ran only the workload run, so its draw was judged on that ru
 the directed cases at the end of the workload run were written for that reason. It now runs
 all twelve, like the top's. With them the partition's draw catches 25 of 30 over all modules,
 one short of the bar (one more is judged equivalent), and 18 of 20 in control logic. The
-survivors are 5, 7, 8, 19 and 20 over all modules and 101 and 102 in control logic.
+survivors were 5, 7, 8, 19 and 20 over all modules and 101 and 102 in control logic, before
+the read_priority cases caught 5, 19 and 20.
 
 Top survivors
 ~~~~~~~~~~~~~
