@@ -1,5 +1,5 @@
 013 Top routing: the memories' pin grid, edge straps and repair over blocks
-========================================================================
+===========================================================================
 
 Run 012 left 124,271 router violations at the top and no repair on global
 routes. This run found three causes on the reports of run 012 and on trials

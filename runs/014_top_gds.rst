@@ -110,10 +110,13 @@ mutants         pass     29 of 30 over all modules, 14 of 20 in control logic
 crossings       pass     rst_mc_n into the partitions listed, not verified
 grid            pass
 lvs             pass     the partitions traced to their pins, the memories taken as LEF pins
-drc, ir, power  running  the run had not ended when this record was written; its timing
-slack, clocks   running  sessions at func SS and shift FF were still to come
-electrical      running  one pin over the slew limit in the reports so far (load_slew68019/A,
-                         370.9 ps at SS in shift mode against 320 ps)
+the others      not run  the run was stopped with the session: DRC had judged about 140 of 383
+                         windows, and the timing sessions at func SS and shift FF had not
+                         started; slack, clocks, drc, ir, power, macros, routing,
+                         parasitics, corners, sdc, constrained, exceptions, levels and
+                         record were not judged
+electrical      not run  one pin over the slew limit in the timing reports written
+                         (load_slew68019/A, 370.9 ps at SS in shift mode against 320 ps)
 =============== ======== ==================================================================
 
 A check that passed its items but failed only "nothing fails under the

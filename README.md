@@ -33,11 +33,16 @@ partition's die of 115.992 x 77.760 um and the top's of 575.856 x 326.160 um.
   meets setup (+56.3 ps at SS) and hold (+4.5 ps) in the flow's own extracted timing (run 014).
   The project's own checks pass on both final layouts: clock insertion and skew across the
   block (clk_mc 487.8 ps and 93.3 ps), hold-cell shares (partition 1.21%, top 8.60%), SLVT
-  shares, scan shift through all 73 chains, the four-state reset check and the DFI launch.
+  shares, scan shift through all 73 chains, and flat timing across the hierarchy. The
+  four-state reset check and the DFI launch check passed on the same RTL and partition
+  netlist in run 011 and were not run again.
 - Open: the top's whole sign-off run (run 014) passes lock, design, structure, bench,
-  coverage, equiv, rtl, placement, gatesim, mutants, crossings, grid and lvs; its timing, DRC,
-  IR, power and electrical checks had not ended when this status was written, and one pin
-  (load_slew68019/A, 370.9 ps at SS against 320 ps) is over the slew limit in its reports. The
+  coverage, equiv, rtl, placement, gatesim, mutants, crossings, grid and lvs. It was still
+  running when this status was written (its DRC had judged about 140 of 383 windows, and two of its
+  six timing sessions had not started) and was stopped with the session, so the top's timing,
+  DRC, IR, power, electrical, constraint, level and record checks stay unjudged by the command.
+  One pin (load_slew68019/A, 370.9 ps at SS against 320 ps) is over the slew limit in the
+  timing reports that it wrote. The
   top has 81,245 cells of its own against the 54,000 that sign-off allows, and the workload
   run measures 43.21 GB/s against 115.0. Every miss is listed with its figure in
   [signoff/pending](signoff/pending).
