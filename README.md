@@ -52,7 +52,7 @@ partition's die of 115.992 x 77.760 um and the top's of 575.856 x 326.160 um.
 | target | limit | measured |
 |---|---|---|
 | partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (sign-off run recorded in commit 251c139) |
-| top setup and hold | met | flow's extraction: +56.3 ps setup at SS, +4.5 ps hold (run 014); sign-off command: TT and shift SS met (+588.9 and +4,263 ps setup, +82.5 and +148.9 ps hold), other sessions not ended |
+| top setup and hold | met | flow's extraction: +56.3 ps setup at SS, +4.5 ps hold (run 014); sign-off command, sessions that ended: func TT +588.9 / +82.5 ps, func FF +743.2 / +44.0 ps, shift SS +4,263 / +148.9 ps, shift TT +4,466 / +82.5 ps (setup / hold); func SS and shift FF not run |
 | flat timing across the hierarchy, paths between registers | met | +65.7 ps setup (func, SS), +5.3 ps hold (FF), both modes and three corners (run 014) |
 | clk_mc insertion / skew across the block | 595 ps / 100 ps | 487.8 ps, 93.3 ps (own check on run 014's final layout, extracted) |
 | clk_dfi insertion / skew per partition | 714 ps / 80 ps | 477.8 ps across the block, 10.5 ps (run 014) |
