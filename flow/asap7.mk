@@ -27,6 +27,8 @@ export SRAM_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.
 
 export PLACE_SITE    = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+# The buffer that the repair round puts midway on a wire led round a block
+export DETOUR_BUFFER = BUFx4_ASAP7_75t_R
 export SET_RC_TCL    = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 export MAKE_TRACKS   = $(PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -73,9 +73,20 @@ stage_script = $(or $(wildcard flow/$(DESIGN)/$(1).tcl),flow/$(1).tcl)
 $(eval $(call layout_stage,cts,$(call stage_script,cts),$(BUILD_DIR)/detail.odb,$(CTS_SETTINGS)))
 $(eval $(call layout_stage,groute,flow/global_route.tcl,$(BUILD_DIR)/cts.odb,$(ROUTE_SETTINGS)))
 $(eval $(call layout_stage,route,flow/detail_route.tcl,$(BUILD_DIR)/groute.odb,$(ROUTE_SETTINGS)))
-$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb,$(ROUTE_SETTINGS)))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb,$(ROUTE_SETTINGS) DETOUR_BUFFER))
 $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb
-$(eval $(call layout_stage,final,flow/final.tcl,$(BUILD_DIR)/eco.odb,FILL_CELLS))
+# A second repair round, where the level asks for it, mends what the wires
+# of the first round's new and moved cells brought (run 015). It is the eco
+# stage again, with its checks, saved under its own name.
+$(BUILD_DIR)/eco2.hash: FORCE $(BUILD_DIR)/eco.odb
+	$(call hash_stamp,$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) flow/eco.tcl $(BUILD_DIR)/eco.odb $(SDC_FILE) $(EXTRA_LEF),$(ROUTE_SETTINGS) DETOUR_BUFFER EXTRA_LEF)
+
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.hash
+	STAGE=eco SAVE_AS=eco2 STAGE_INPUT=$(BUILD_DIR)/eco.odb $(call LAYOUT,flow/eco.tcl,$(BUILD_DIR)/eco2.log) > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/eco2.log; exit 1; }
+$(BUILD_DIR)/eco.spef: $(BUILD_DIR)/eco.odb
+ECO_LAST = $(BUILD_DIR)/$(if $(filter 2,$(ECO_ROUNDS)),eco2,eco).odb
+$(eval $(call layout_stage,final,flow/final.tcl,$(ECO_LAST),FILL_CELLS))
 
 # GDS
 # The final DEF with the drawn cells merged in, by KLayout
@@ -106,9 +117,9 @@ $(eval $(call partition_views,abstract,$(BUILD_DIR)/detail.odb,))
 $(eval $(call partition_views,views,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef))
 $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
 
-.PHONY: synth floorplan pdn scan place stitch detail cts groute route eco final gds abstract views checks equiv layout-run
+.PHONY: synth floorplan pdn scan place stitch detail cts groute route eco eco2 final gds abstract views checks equiv layout-run
 synth: $(SYNTH_NETLIST)
-floorplan pdn scan place stitch detail cts groute route eco final: %: $(BUILD_DIR)/%.odb
+floorplan pdn scan place stitch detail cts groute route eco eco2 final: %: $(BUILD_DIR)/%.odb
 gds: $(BUILD_DIR)/final.gds
 abstract: $(BUILD_DIR)/abstract/$(DESIGN).lef
 views: $(BUILD_DIR)/views/$(DESIGN).lef

@@ -132,5 +132,10 @@ export ROUTE_ITERATIONS   = 64
 export ROUTE_CALLS        = 3
 export GROUTE_REPAIR      = all
 export ECO_REPAIR         = 1
+# The first repair round's new buffers bring wires that the router leads
+# round a memory: 3 pins over the SS slew limit after it in run 014, and 5
+# with its detours split in run 015. A second round on their routed wires
+# left none (run 015).
+ECO_ROUNDS                = 2
 export ROUTE_OPEN_VIOLATIONS = 1
 export ROUTE_SEED         = 1
