@@ -41,7 +41,7 @@ each of which changed the design. The table keeps the result. Bench runs are nam
        drain issues one WR in about 8.5 cycles, about 74 GB/s for the block.
      - serious
      - Fetch on a fetch-first path with a fixed bound, ``TPHY_WRLAT`` at least that bound, and a
-       write-data FIFO whose depth doc/spec.rst derives.
+       write-data FIFO whose depth the specification derives.
      - ``+test=workload``, throughput figure. ``+test=write_latency``, one WR every four cycles
        at the least ``TPHY_WRLAT``.
    * - 4
@@ -74,7 +74,7 @@ each of which changed the design. The table keeps the result. Bench runs are nam
        then answers the first new read.
      - serious
      - The DFI phase-valid flip-flops are cleared asynchronously by the clk_dfi reset
-       synchronizer and kept off the chains. doc/interface.rst states that ``dfi_clk`` stops.
+       synchronizer and kept off the chains. Interfaces states that ``dfi_clk`` stops.
      - ``+test=reset_mc``, with the DRAM model flagging any command at the first ``dfi_clk``
        edges after the release. Four-state reset simulation.
    * - 8
@@ -106,7 +106,7 @@ each of which changed the design. The table keeps the result. Bench runs are nam
        the clock port.
      - no fault
      - Port budgets count from the mean clock arrival at the registers, and the NoC's registers
-       are clocked at that arrival. doc/integration.rst states the arrival assumed.
+       are clocked at that arrival. the Integration notes state the arrival assumed.
      - Sign-off port budget checks at every corner.
    * - 12
      - An INCR write of eight 8-byte beats to an aligned line writes one macro word four times.
@@ -122,7 +122,7 @@ each of which changed the design. The table keeps the result. Bench runs are nam
        cycles, a two-line write-data FIFO is full when the third line arrives.
      - serious
      - Each fetch starts 2 x ``TPHY_WRLAT`` - fetch bound - margin cycles after its WR, so a
-       line's residence in the FIFO does not depend on the latency. doc/spec.rst derives the
+       line's residence in the FIFO does not depend on the latency. the specification derives the
        depth from the bound.
      - ``+test=write_latency`` at the largest ``TPHY_WRLAT``.
    * - b

@@ -4,8 +4,8 @@ Integration notes
 Ersatz-DMC is delivered as one hard block, ``ersatz_dmc``, about 510 by 265 um, which contains
 eight placements of a single hardened channel partition, ``dmc_channel``. The AXI and APB ports
 are on its west edge and the eight DFI ports on its north and south edges, one beside each
-partition. Its ports and their behaviour are specified in doc/interface.rst, and its floorplan
-and budgets in doc/spec.rst. These notes cover what the chip around it must provide.
+partition. Its ports and their behaviour are specified in Interfaces, and its floorplan
+and budgets in the specification. These notes cover what the chip around it must provide.
 
 Clocks
 ------
@@ -33,7 +33,7 @@ Mean clock arrival
 The AXI and APB port budgets count from the mean arrival of the clock at the block's port
 registers, not from the clock pin. The NoC's AXI registers and the APB bridge's registers must be
 clocked at the same arrival, measured from the point where the clock's path into the block and
-the path to those registers divide. With that, the 500 ps and 5 ns budgets in doc/spec.rst hold
+the path to those registers divide. With that, the 500 ps and 5 ns budgets in the specification hold
 on both sides of the boundary.
 
 ======== ============================== ======================================================
@@ -53,8 +53,8 @@ Resets
 ============== ============================ ======================================================
 reset          clock that must run          least length and behaviour
 ============== ============================ ======================================================
-``rst_mc_n``   clk_mc                       doc/interface.rst, section rst_mc_n
-``preset_n``   pclk                         two pclk cycles, behaviour in doc/interface.rst,
+``rst_mc_n``   clk_mc                       Interfaces, section rst_mc_n
+``preset_n``   pclk                         two pclk cycles, behaviour in Interfaces,
                                             section preset_n
 ============== ============================ ======================================================
 
@@ -76,7 +76,7 @@ the north edge and 4 to 7 on the south edge, west to east. Each pin lies at the 
 partition's pin, and the pin order file of the hand-off gives every position.
 
 * ``TPHY_WRLAT`` and ``TRDDATA_EN`` are APB registers and must be set to the PHY's values before
-  traffic starts. The block accepts a ``TPHY_WRLAT`` from 8 clk_dfi cycles up. doc/spec.rst lists
+  traffic starts. The block accepts a ``TPHY_WRLAT`` from 8 clk_dfi cycles up. the specification lists
   an open point on its top value.
 * ``dfiC_clk`` stops low while the partition is held in reset, and its first rising edge after
   the release is the first edge of the recovery. The PHY must tolerate the stopped clock.
@@ -90,7 +90,7 @@ Power
 
 The block has one supply pair at the kit's 0.7 V, with no power gating or retention. Its estimated
 power at TT under the workload is 156 mW, or about 223 mA, of which the 18 macros take 51 mW.
-doc/spec.rst gives each load, and every figure is an estimate until the workload runs measure it.
+The specification gives each load, and every figure is an estimate until the workload runs measure it.
 
 The static IR-drop limit is 3% per rail (21 mV), measured from the block's feed points on its M9
 straps. The top takes 2% and each partition 1%. The drop in the chip's grid up to the feed points

@@ -82,7 +82,7 @@ The pipeline model (model/murphi/pipeline.m) has one rule, the clock. In each cy
 send one request (a read, a full write or a partial write) if it holds a credit for it, and the
 scheduler may issue one RD or WR that the rules allow, or nothing. Everything else follows
 from the registers as they stand at the start of the cycle, as in the RTL. The cycles of a read
-that hits a full-line write are those of the copy budget in doc/spec.rst:
+that hits a full-line write are those of the copy budget in the specification:
 
 ===== =============================================================================
 cycle model
@@ -96,7 +96,7 @@ cycle model
 
 A WR issued in cycle *n* sends its fetch on ``fetch_`` in *n* + 1, the bank is read in *n* + 2
 and the data reaches the partition in *n* + 3, where the release is offered to ``fwd_``. This
-is the fastest fetch that doc/spec.rst allows (``TPHY_WRLAT`` of 8, where the fetch delay is
+is the fastest fetch that the specification allows (``TPHY_WRLAT`` of 8, where the fetch delay is
 zero). A release waits in a queue of two while copies take ``fwd_``. At the top, copies and
 releases wait in a FIFO of three, a copy at its head waits while a fetch reads the bank, and a
 release behind it keeps its place. Credits return through two registers (the partition's port
@@ -133,9 +133,9 @@ Findings
 --------
 
 Each finding below is a counterexample that the model gave with one rule left out, and the rule
-that was decided because of it. Findings 3 and 6 to 11 are new rules that doc/spec.rst and
-doc/interface.rst must state. Each counterexample is also a directed bench case in
-tests/cases/model_counterexamples.rst.
+that was decided because of it. Findings 3 and 6 to 11 are new rules that the specification and
+Interfaces must state. Each counterexample is also a directed bench case among the
+model counterexample cases of the bench.
 
 #. Release while the write can still be found (``messages-release-in-search``). A write is
    released once its data has been fetched while it is still in the search, and the line is

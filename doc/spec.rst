@@ -9,8 +9,8 @@ buffer. Eight identical channel partitions queue the requests, resolve hazards b
 schedule DRAM commands and drive one DFI 5 port each at a 1:2 frequency ratio.
 
 The ports and registers of both levels, and every ordering outcome seen at them, are specified in
-doc/interface.rst. This note does not repeat them. The ordering rules were model-checked before
-their RTL, and doc/models.rst records what the models settled.
+Interfaces. This note does not repeat them. The ordering rules were model-checked before
+their RTL, and Protocol models records what the models settled.
 
 Figures that rest on the macros' abstract, typical-only models (timing, power and IR drop) are
 estimates, and are marked so where they appear.
@@ -121,7 +121,7 @@ read-to-write turnaround keep a sustained workload below the peak, as `Throughpu
 
 The hand-off views are the top GDS, the partition abstract (LEF) and timing model (Liberty per
 corner), the SDC for each mode, the pin orders that the flow writes, and the per-level
-hold-buffer report. doc/integration.rst lists where make builds each of them.
+hold-buffer report. The Integration notes list where make builds each of them.
 
 Clocks and modes
 ----------------
@@ -162,7 +162,7 @@ Scheduling
 
 Each channel issues at most one command per clk_mc cycle and one column command (RD or WR) every
 four cycles. The rules below decide which command goes. Every DRAM timing parameter comes from
-the APB registers, and their names are those of the register table in doc/interface.rst.
+the APB registers, and their names are those of the register table in Interfaces.
 
 * First ready, then oldest. Among the entries whose next command may issue this cycle, a column
   command to an open row wins, and the oldest of those goes. This is the pick rule of
@@ -333,7 +333,7 @@ shortfall stays listed in signoff/pending with its value.
 Resets
 ------
 
-The reset behaviour seen at the ports is in doc/interface.rst, section Resets. Two of its figures
+The reset behaviour seen at the ports is in Interfaces, section Resets. Two of its figures
 are derived here.
 
 Quiesce
@@ -455,7 +455,7 @@ each adding its own half-line, so that no more than 512 return wires cross a col
 Pins per edge
 ~~~~~~~~~~~~~
 
-Counted from the port tables of doc/interface.rst:
+Counted from the port tables of Interfaces:
 
 ============== ======================================================================= ========
 edge           ports                                                                   pins
@@ -576,7 +576,7 @@ AXI and APB
 ~~~~~~~~~~~
 
 Budgets count from the mean clock arrival at the port registers, and the NoC's registers are
-clocked at the same arrival (doc/integration.rst states the figure).
+clocked at the same arrival (the Integration notes state the figure).
 
 * AXI inputs: 1,111 - 500 - 33 = 578 ps from the pin to the register, setup included.
 * AXI outputs: 578 ps from the mean arrival to the pin, clock-to-output included.

@@ -2,8 +2,8 @@ Verification
 ============
 
 The top-level testbench ``dmc_tb`` drives ``ersatz_dmc`` at its ports and checks it against
-doc/interface.rst, which is the contract. It was written from that document, the scheduling,
-hazard and reset sections of doc/spec.rst and the review in doc/design_review.rst, not from the
+Interfaces, which is the contract. It was written from that document, the scheduling,
+hazard and reset sections of the specification and the Design review, not from the
 RTL. The design stands once, as ``dut``, with no parameter override. The bench reaches nothing
 inside it.
 
@@ -79,7 +79,7 @@ DRAM model, in each channel:
   closed one, PRE only to an open one, REFPB only to a closed one,
 * T_RCD, T_RP (PRE and PREA), T_RAS, T_RRD, T_FAW, T_WR, T_RTP, T_WTR, T_RTW and T_RFCPB,
   column commands at least four cycles apart, at most eight refreshes owed, and never more
-  than eight issued ahead of their due times (the count's range of -8 to 8 in doc/spec.rst,
+  than eight issued ahead of their due times (the count's range of -8 to 8 in the specification,
   Scheduling),
 * ``dfi_wrdata_en`` exactly in cycles n + TPHY_WRLAT and n + TPHY_WRLAT + 1 of each WR and
   never otherwise, ``dfi_rddata_en`` likewise with TRDDATA_EN,
@@ -97,7 +97,7 @@ DRAM model, in each channel:
   reaches the DRAM as an RD of its own,
 * in the runs that enable it, the reads of one port to one row of one bank reach the DRAM in the
   order of their AR handshakes, and the write visits likewise in AW order. Such requests are
-  equally ready, so the oldest must go first (doc/spec.rst, Scheduling, "First ready, then
+  equally ready, so the oldest must go first (the specification, Scheduling, "First ready, then
   oldest"). These runs never send a write to a line with a read outstanding or the reverse,
   so no request waits on a hazard or is answered by a copy,
 * in the age order phase of the workload run, each channel's RDs and WRs in exactly the order
@@ -229,7 +229,7 @@ Allowances
 A few figures are the bench's own, because the contract does not give them:
 
 * The partition reset is taken to begin 100 cycles after ``rst_mc_n`` falls (the 96 cycles of
-  doc/interface.rst, the first edge and a reset synchronizer), and the quiet checks start
+  Interfaces, the first edge and a reset synchronizer), and the quiet checks start
   there. The bench does not check that no command appears on DFI between the assertion and then,
   because the latency from issue to the DFI pins is not stated. The WR-data and RD-answer
   checks cover what such a command would break.

@@ -49,7 +49,7 @@ blocks break too, which the command does not judge.
 Mutants: 17 of 30 caught over all modules (one more judged equivalent) and
 13 of 20 in control logic, against 26 and 14 needed. The survivors include
 mutant 4 (``command_scheduler.v:409``, bit 2 of a write entry's column
-readiness), which doc/verification.rst lists as caught by hand on a
+readiness), which Verification lists as caught by hand on a
 scratch copy: the command's draw hits entry 32, not entry 0, so the hand
 trial did not reproduce it.
 

@@ -142,6 +142,6 @@ between registers, one session a mode and corner:
 
 Its first run counted the AXI ports' budgets from an ideal clock and read
 -286.7 ps of setup and -381.2 ps of hold on port paths; the check now leaves
-the ports to the command (doc/own_checks.rst). Scan shift on the final
+the ports to the command (Own checks, flat timing). Scan shift on the final
 netlists passes through all 73 chains (94,030 flip-flops, 64 lockup
 latches, 122,780 bits compared at 100 MHz).

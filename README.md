@@ -23,7 +23,7 @@ the write buffer's.*
 
 Nothing is signed off as a whole: the partition passes its sign-off run, the top does not.
 The figures below come from the runs named in [runs/](runs/), each on the commit that its
-record gives. The RTL is frozen at commit 278fe8e (doc/spec.rst, RTL freeze), with the
+record gives. The RTL is frozen at commit 278fe8e (specification, section RTL freeze), with the
 partition's die of 115.992 x 77.760 um and the top's of 575.856 x 326.160 um.
 
 - Closed: the RTL of both levels at full size; all twelve testbench runs pass on it; the
