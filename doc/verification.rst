@@ -126,28 +126,32 @@ outstanding.
    * - smoke
      - one full-line write and read in each channel, a 4-byte write and its line read back, a
        lone write and a lone read miss on idle channels, sixteen 512-byte writes and reads
-       that reach every bank of every channel, one 512-byte read hit per bank, and row
-       conflicts in banks 10 and 14 of channel 2 at T_RAS 24 to 29 with T_RTP 8
+       that reach every bank of every channel, one 512-byte read hit per bank, row
+       conflicts in banks 10 and 14 of channel 2 at T_RAS 24 to 29 with T_RTP 8, and then a
+       row conflict in every bank of every channel, one bank of each group at a time
      - the basic path, the latency bounds below, a RD and a WR in every bank of every
-       channel, and each conflict's second RD within max(T_RAS - T_RCD, T_RTP) + T_RP +
-       T_RCD + 4 cycles of the first
+       channel, each conflict's second RD within max(T_RAS - T_RCD, T_RTP) + T_RP + T_RCD + 4
+       cycles of the first, and in every bank an ACT that waits for T_RP alone
    * - workload
      - both ports, 512-byte INCR reads and writes offered equally and without back-pressure,
        16 IDs each way, reads and writes in separate regions. Then directed cases: a write to
        bank 2 and a read of bank 6, a row conflict in banks 10 and 14 of channel 2 at T_RAS
        26, a read hit in bank 14 behind a RD of its row that follows an ACT in bank 10, a
        write behind a queued read of its line in channel 7 (the twentieth of twenty reads held
-       by T_RCD 63, and three more writes that fill the bank group's share), eight writes to
-       one bank group of channel 1 under a read stream, and an age order phase in channels 0,
-       1, 4 and 5: with AGE_CAP 1, T_WTR and T_RTW 4, a stream of 32 reads to bank 8 held back
-       by T_RAS 127, T_RP 63 and T_RCD 63 fills each read queue, then three writes to each of
-       banks 8 and 4 and four more reads
+       by T_RCD 63, and three more writes that fill the bank group's share) and then behind a
+       lone read, eight writes to one bank group of channel 1 under a read stream, three
+       writes to bank group 1 of channel 5 under a read stream followed by a write to group 2
+       from port 0 and a fourth to group 1 from port 1 in the same cycle, and an age order
+       phase in channels 0, 1, 4 and 5: with AGE_CAP 1, T_WTR and T_RTW 4, a stream of 32
+       reads to bank 8 held back by T_RAS 127, T_RP 63 and T_RCD 63 fills each read queue,
+       then three writes to each of banks 8 and 4 and four more reads
      - prints ``FIGURE throughput_gbps``: AXI bytes read and written over 4,000 cycles after
        1,500 of warm-up, divided by the window's time. The specification's goal is 115.0.
        Arrival order throughout the traffic, no refresh forced, the read hit bound below,
-       the conflict bound of smoke, the held read's old bytes, at least five of the eight
-       one-group writes in the DRAM before the read stream ends, the exact order of the age
-       order phase
+       the conflict bound of smoke, the held reads' old bytes, the write behind the lone read
+       within T_RTW + 12 cycles of its RD, at least five of the eight one-group writes in the
+       DRAM before the read stream ends, every write of channel 5 in the DRAM, the exact order
+       of the age order phase
    * - reset_mc
      - TPHY_WRLAT and TRDDATA_EN at 31, random traffic, then a full-line write, a partial
        write, and ``rst_mc_n`` 3 cycles after the partial write's WR, in mid-traffic. An AW, W
@@ -193,12 +197,16 @@ outstanding.
      - T_REFIPB 120 with random traffic, a stream of reads alone, two age-cap cases (AGE_CAP 4,
        at most 16 reads outstanding per port): a row miss behind younger hits, and ten reads
        to channel 3 behind a stream of full-line writes from both ports that keeps the channel
-       in a drain, then T_FAW 40 with row misses across all banks of a channel
+       in a drain. Then ten reads to channel 4 behind such a drain at the reset AGE_CAP, and at
+       AGE_CAP 9 four rounds of three writes to bank group 3 of channel 4 under a read stream.
+       Last, T_FAW 40 with row misses across all banks of a channel
      - at least one refresh inside a write drain and none forced under mixed traffic, at least
        one forced refresh under reads alone, the miss reaching the DRAM within 4 x 16 + 16 +
        T_RTP + T_RP + T_RCD + 4 cycles of its AR, each read behind the drain within that
-       allowance plus 4 + T_WTR cycles per read, at least one ACT held by T_FAW, row-hit
-       protection in the read phases
+       allowance plus 4 + T_WTR cycles per read, no read behind the channel 4 drain and no
+       write under the read stream within 16 x AGE_CAP cycles of its handshake, each of those
+       writes within 17 x AGE_CAP + T_RTW + 8 + 12 cycles of its B, at least one ACT held by
+       T_FAW, row-hit protection in the read phases
    * - write_latency
      - TPHY_WRLAT 8 and then 31, rows opened in four bank groups of channel 1, 48 full-line
        writes to them from both ports
@@ -275,7 +283,18 @@ A few figures are the bench's own, because the contract does not give them:
 * The read queue takes its lowest free entry, which the contract does not state. read_priority
   places its reads by that rule and checks what it can see: every older read issues more than
   16 cycles after the placed read's AR, and in the aged case before that read can be past the
-  cap.
+  cap. The write queue is taken to do the same within each bank group, which places the third
+  write of each round of the refresh run in write entry 14.
+* A write behind a lone read of its line may go once the read's RD has issued, and no read is
+  then left in the channel, so it drains at once (the specification, Scheduling, "Drain when no
+  read is waiting"). Its WR must follow the RD within T_RTW and the 12 cycles of the read hit
+  bound.
+* Behind a drain that does not end, or a read stream that does not pause, a request of the
+  other direction goes only once it is past the cap, so its command comes more than
+  16 x AGE_CAP cycles after its handshake. The refresh run's writes under the read stream hit an
+  open row, so each then goes within 17 x AGE_CAP cycles of its B plus T_RTW, 4 cycles for each
+  write of its round ahead of it and the 12 of the read hit bound, with the B taken as the
+  latest time at which it entered the channel.
 
 Not checked
 -----------
@@ -316,6 +335,15 @@ them passes in both simulators, and the other eleven runs are unchanged. On copi
 with survivors 5, 19 and 20 made by hand, the counterexamples run fails with them, as
 described below.
 
+The cases for the top's last survivors were added to smoke, workload and refresh (see Top
+survivors below). All twelve runs pass with them in both simulators, and these three also pass
+from random starts 1 and 2. They grew from 4,895, 9,949 and 9,496 cycles to 5,709, 10,543 and
+11,893. In Verilator, run in turns with the previous bench on the shared machine, smoke took 2.4
+to 2.5 s against 1.5 to 2.3 s, workload 3.7 to 4.7 s against 3.2 to 5.0 s, and refresh 4.3 to
+6.8 s against 3.4 to 4.4 s. The twelve runs took 35.6 s together in one pass and the previous
+bench 40.1 s in the next, at a load average of 14, so against the command's 40 s the machine's
+load weighs more than these cases.
+
 Mutant verdicts
 ~~~~~~~~~~~~~~~
 
@@ -336,7 +364,8 @@ With the read_priority cases at the end of the counterexamples run (commit 75077
 partition's whole sign-off run catches 28 of 30 over all modules and 18 of 20 in control logic,
 and passes. Its survivors are 7 and 8 over all modules and 101 and 102 in control logic. The
 top's draw has not been judged with these cases by a run of the mutant check alone; its whole
-sign-off run of run 014 judges it.
+sign-off run of run 014 judges it. Nor has it been judged with the cases added for its own
+survivors below.
 
 The top's middle columns were taken on the RTL before the reorder buffer's return buses were
 chained (commit 278fe8e). On the RTL of that commit, with this bench, the command's check on
@@ -358,26 +387,70 @@ against write entry 5 in channel 4, and bit 4 of write entry 10's line in channe
 the age order phase). The last of these is caught because the third write of bank group 2 in
 channel 5 happens to hold a write-buffer line with bit 4 set.
 
+The draw then left the seven below. Cases added for them catch five of the six in control
+logic, and the sixth changes only an order that the contract leaves free.
+
 ======================================================= ==========================================
 place and change                                        reason
 ======================================================= ==========================================
 sync_reset.v:11, u_channel2 clk_dfi reset synchronizer  the flip-flops it clears are already low,
 output stuck at 1                                       see mutant 7 of the partition below
-free_list.v:84, reset value of reorder-buffer free      not analysed
-list 0's port turn inverted
-bank_state.v:178, channel 6 bank 2's ACT count          not analysed
+free_list.v:84, reset value of reorder-buffer free      which AXI port takes a bank's last free
+list 0's port turn inverted                             slot first is free
+bank_state.v:178, channel 6 bank 2's ACT count          caught by smoke
 decrement bit 1 inverted
-read_queue.v:163, channel 4's age tick stuck at 1 for   not analysed
+read_queue.v:163, channel 4's age tick stuck at 1 for   caught by refresh
 the aged flags
-write_queue.v:148, channel 7's wait-entry compare       not analysed
+write_queue.v:148, channel 7's wait-entry compare       caught by workload
 inverted
-request_intake.v:199, channel 5's bank group 1 select   not analysed
+request_intake.v:199, channel 5's bank group 1 select   caught by workload
 stuck at 1 for the write payload load
-write_queue.v:131, channel 4 write entry 14's age       not analysed
+write_queue.v:131, channel 4 write entry 14's age       caught by refresh
 bit 2 inverted
 ======================================================= ==========================================
 
-The last six are in the control draw, which meets its bar with them.
+The last six are in the control draw, which met its bar with them. "Caught" means that the run
+named failed with the change and passed without it in the four-state simulator, and passes
+without it in Verilator too. The change was made on a scratch copy of the RTL and limited to the
+named channel, bank or entry.
+
+* free_list.v:84. The turn decides which port gets the last free slot of reorder-buffer bank 0
+  when both ports want it in one cycle, and the change gives the first such turn after a reset
+  to port 1. The other port's AR then waits for a slot. Interfaces states no order between the
+  two ports' reads, and the R data and order per ID are the same either way, so no check can
+  fail on it. Not tried.
+* bank_state.v:178. The wait after a PRE of channel 6's bank 2 ends two cycles early or late,
+  depending on T_RP, and at 17 an ACT follows its PRE by 15 cycles. No run had a row conflict in
+  that bank. Smoke now ends with a row conflict in every bank of every channel, so that each
+  ACT waits for T_RP alone. Caught: "DRAM channel 6: ACT bank 2 at cycle 5267 breaks T_RP: 15
+  cycles after cycle 5252, needs 17".
+* read_queue.v:163. Channel 4's reads are marked aged 17 cycles after they enter and then go
+  ahead of a drain. No run checked that a read behind a drain waits for the cap. The refresh
+  run now sends ten reads to channel 4 behind a drain that does not end, at the reset AGE_CAP.
+  Caught: the reads reached the DRAM 41 to 66 cycles after their AR, against more than 256
+  (284 to 308 without the change).
+* write_queue.v:148. A write's wait on a read ends when any other read issues, and not when its
+  own does. In the workload's case the nineteen older reads ended the wait, and the read went
+  first only because it was due at once. The workload run now also sends a write behind a lone
+  read in channel 7, whose wait never ends with the change. Caught: "no WR to line 003b1627
+  (channel 7 bank 9 row 3b1 column 4) within 4352 cycles" (10 cycles after the RD without the
+  change, against 22).
+* request_intake.v:199. Every write that enters channel 5 also loads the payload of bank group
+  1's free entry, which is then not offered in the next cycle. A group 1 write that needs the
+  last free entry in that cycle is dropped after its B. The new case fills three of the group's
+  four entries and then sends a write to group 2 and a fourth to group 1 together. Caught in
+  Verilator, whose run does not meet the coincidence in the traffic phase (nor did the
+  command's): "no WR to line 003c5125 (channel 5 bank 4 row 3c5 column 4) within 4352 cycles".
+  The four-state simulator already meets it there, where a write of channel 5 is lost and the
+  arrival order check fails at cycle 5889. A scratch copy of the bench without the traffic phase
+  fails on the same line as Verilator.
+* write_queue.v:131. Bit 2 of write entry 14's age count flips in every cycle without a tick, so
+  the entry is marked aged four ticks early or late, or on time, depending on where it entered
+  between two ticks. Tried first at AGE_CAP 16 in four rounds, which passed, because every write
+  entered where the count ends on time. At AGE_CAP 9 the third write of a round is four ticks
+  late when it enters on the other side. Caught in three rounds of four: "write 3 of round 0
+  under a read stream in channel 4 reached the DRAM 199 cycles after its B (at most 183)" (at
+  most 169 without the change).
 
 Partition survivors
 ~~~~~~~~~~~~~~~~~~~

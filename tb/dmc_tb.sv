@@ -524,6 +524,7 @@ module dmc_tb;
     lone_commands();
     every_bank();
     conflict_timing(24, 29);
+    conflict_every_bank();
     drain_and_check();
   endtask
 
@@ -583,6 +584,50 @@ module dmc_tb;
     set_register(T_RAS, REGISTER_RESET[T_RAS]);
     set_register(T_RTP, REGISTER_RESET[T_RTP]);
     wait_landed();
+  endtask
+
+  // A row conflict in each bank of every channel, in one bank of each group at a time. The ACTs of the second rows
+  // then come T_RRD apart and each waits for T_RP alone after its PRE, which the DRAM model checks at its exact bound.
+  task automatic conflict_every_bank();
+    axi_burst first[4];
+    axi_burst second[4];
+    line_t    first_line;
+    line_t    second_line;
+    longint   gap;
+    int       ras;
+    int       rcd;
+    int       bound;
+    ras = config_mirror.in_force(T_RAS, cycle);
+    rcd = config_mirror.in_force(T_RCD, cycle);
+    bound = (ras - rcd > config_mirror.in_force(T_RTP, cycle) ? ras - rcd : config_mirror.in_force(T_RTP, cycle)) +
+            config_mirror.in_force(T_RP, cycle) + rcd + 4;
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (first[group]) begin
+        first[group] = new_burst(group % 2, 0, 48 + group, address_of_line(line_at(0, 4 * group + bank, 18'h7C0, 2)), 15, 5,
+                                 BURST_INCR);
+        second[group] = new_burst(group % 2, 0, 52 + group, address_of_line(line_at(0, 4 * group + bank, 18'h7C1, 2)), 15, 5,
+                                  BURST_INCR);
+        send(first[group]);
+        send(second[group]);
+      end
+      foreach (first[group]) wait_read(first[group]);
+      foreach (second[group]) wait_read(second[group]);
+      for (int channel = 0; channel < 8; channel++) begin
+        foreach (first[group]) begin
+          first_line = line_at(channel, 4 * group + bank, 18'h7C0, 2);
+          second_line = line_at(channel, 4 * group + bank, 18'h7C1, 2);
+          if (!dram_last_rd.exists(first_line) || !dram_last_rd.exists(second_line)) begin
+            report_error($sformatf("a row conflict in channel %0d bank %0d was not read from the DRAM", channel, 4 * group + bank));
+            continue;
+          end
+          gap = dram_last_rd[second_line] - dram_last_rd[first_line];
+          if (gap > bound) begin
+            report_error($sformatf("the RD of a row conflict in channel %0d bank %0d came %0d cycles after the other row's RD (at most %0d)",
+                                   channel, 4 * group + bank, gap, bound));
+          end
+        end
+      end
+    end
   endtask
 
   // A write and a read miss to idle channels go without delay
@@ -706,6 +751,7 @@ module dmc_tb;
     bank_spot_checks();
     write_behind_read();
     one_group_drain();
+    last_group_entry();
     age_order(18'h3A5);
     drain_and_check();
   endtask
@@ -819,8 +865,40 @@ module dmc_tb;
     foreach (writes[index]) wait_write(writes[index]);
     agents[1].hazard_hold = 1;
     foreach (reads[index]) wait_read(reads[index]);
+    wait_written();
+    write_behind_lone_read();
     set_register(T_RCD, REGISTER_RESET[T_RCD]);
     wait_landed();
+  endtask
+
+  // A write behind a lone read of its line in channel 7, which T_RCD 63 holds. Once the read's RD has issued no read is
+  // left in the channel, so the write drains at once and its WR must follow the RD within T_RTW and the pick, DFI and
+  // phase cycles of HIT_ALLOWANCE.
+  task automatic write_behind_lone_read();
+    axi_burst read;
+    axi_burst write;
+    line_t    line;
+    longint   gap;
+    int       bound;
+    bound = config_mirror.in_force(T_RTW, cycle) + HIT_ALLOWANCE;
+    line = line_at(7, 9, 18'h3B1, 4);
+    read = read_line(0, 8, line);
+    while (read.handshake_cycle < 0) @(posedge clk_mc);
+    wait_cycles(4);
+    agents[1].hazard_hold = 0;
+    write = write_line(1, 61, line);
+    wait_write(write);
+    agents[1].hazard_hold = 1;
+    wait_read(read);
+    if (!dram_last_rd.exists(line)) return;
+    wait_line_written(line, dram_last_rd[line], 16 * 17 * config_mirror.in_force(AGE_CAP, cycle));
+    if (!dram_last_wr.exists(line)) return;
+    gap = dram_last_wr[line] - dram_last_rd[line];
+    $display("write behind a lone read: WR %0d cycles after the read's RD (at most %0d)", gap, bound);
+    if (gap > bound) begin
+      report_error($sformatf("a write behind a lone read of %s reached the DRAM %0d cycles after the read's RD (at most %0d)",
+                             line_text(line), gap, bound));
+    end
   endtask
 
   // Writes that stay in one bank group drain under a read stream that never pauses, because a full share of the write
@@ -845,6 +923,32 @@ module dmc_tb;
     if (drained < 5) begin
       report_error($sformatf("only %0d of 8 writes to one bank group of channel 1 drained during a read stream (at least 5, all but a share less one)",
                              drained));
+    end
+  endtask
+
+  // Three writes to bank group 1 of channel 5 wait under a read stream. A write to bank group 2 from port 0 and a
+  // fourth write to group 1 from port 1 are then offered together, so they enter the channel back to back in that
+  // order, and the second takes the last free entry of its group. Every one of them must reach the DRAM.
+  task automatic last_group_entry();
+    axi_burst writes[$];
+    line_t    line;
+    longint   stream_end;
+    fork
+      read_stream(0, 5, 0, 18'h3C4, 300, 0);
+    join_none
+    stream_end = cycle + 300;
+    wait_cycles(50);
+    for (int index = 0; index < 3; index++) writes.push_back(write_line(1, 50 + index, line_at(5, 4, 18'h3C5, index)));
+    foreach (writes[index]) wait_write(writes[index]);
+    wait_cycles(8);
+    writes.push_back(write_line(0, 53, line_at(5, 8, 18'h3C5, 3)));
+    writes.push_back(write_line(1, 54, line_at(5, 4, 18'h3C5, 4)));
+    foreach (writes[index]) wait_write(writes[index]);
+    while (cycle < stream_end) @(posedge clk_mc);
+    wait_idle();
+    foreach (writes[index]) begin
+      line = writes[index].visits[0].line;
+      wait_line_written(line, 0, 16 * 17 * config_mirror.in_force(AGE_CAP, cycle));
     end
   endtask
 
@@ -1289,6 +1393,10 @@ module dmc_tb;
              dram_last_rd[aged[$size(aged) - 1].reads[0].line] - aged[$size(aged) - 1].handshake_cycle, allowance);
     wait_idle();
 
+    // Age cap at larger values: reads in a drain that never ends, and writes behind a read stream that never pauses
+    reads_behind_drain();
+    writes_behind_reads();
+
     // tFAW: row misses across all banks of one channel
     set_register(T_FAW, 40);
     wait_landed();
@@ -1304,6 +1412,107 @@ module dmc_tb;
     agents[0].read_limit = 1000;
     agents[1].read_limit = 1000;
     drain_and_check();
+  endtask
+
+  // Ten reads of channel 4 behind a stream of full-line writes from both ports that keeps the channel in a drain. At the
+  // reset value of AGE_CAP each read must wait until it is past the cap, so its RD comes more than 16 x AGE_CAP cycles
+  // after its AR, and within the allowance of the same case at AGE_CAP 4.
+  task automatic reads_behind_drain();
+    axi_burst aged[10];
+    longint   allowance;
+    longint   waited;
+    longint   least;
+    int       cap;
+    set_register(AGE_CAP, REGISTER_RESET[AGE_CAP]);
+    wait_landed();
+    cap = 16 * config_mirror.in_force(AGE_CAP, cycle);
+    allowance = 17 * config_mirror.in_force(AGE_CAP, cycle) + 16 + config_mirror.in_force(T_RTP, cycle) +
+                config_mirror.in_force(T_RP, cycle) + config_mirror.in_force(T_RCD, cycle) +
+                (4 + config_mirror.in_force(T_WTR, cycle)) * $size(aged) + 4;
+    fork
+      write_stream(0, 4, 200 + cap + 150);
+      write_stream(1, 4, 200 + cap + 150);
+    join_none
+    wait_cycles(200);
+    foreach (aged[index]) aged[index] = read_line(index % 2, 48 + index, line_at(4, 9, 18'h86, index));
+    foreach (aged[index]) wait_read(aged[index]);
+    least = allowance;
+    foreach (aged[index]) begin
+      waited = dram_last_rd[aged[index].reads[0].line] - aged[index].handshake_cycle;
+      if (waited < least) least = waited;
+      if (waited <= cap) begin
+        report_error($sformatf("read %0d of %0d behind a write drain in channel 4 reached the DRAM %0d cycles after its AR, before the age cap of %0d",
+                               index + 1, $size(aged), waited, cap));
+      end
+      if (waited > allowance) begin
+        report_error($sformatf("read %0d of %0d behind a write drain in channel 4 reached the DRAM %0d cycles after its AR (at most %0d)",
+                               index + 1, $size(aged), waited, allowance));
+      end
+    end
+    $display("age cap under a write drain in channel 4: reads %0d to %0d cycles after their AR (cap %0d, allowance %0d)", least,
+             dram_last_rd[aged[$size(aged) - 1].reads[0].line] - aged[$size(aged) - 1].handshake_cycle, cap, allowance);
+    wait_idle();
+  endtask
+
+  // Three writes to bank group 3 of channel 4 under a read stream that never pauses, with no drain due, so each goes
+  // once it is past the age cap and then ahead of the younger reads. The third takes write entry 14. The writes hit a
+  // row opened beforehand, so each WR comes more than 16 x AGE_CAP cycles after its AW, and within 17 x AGE_CAP cycles
+  // of its B plus T_RTW, the two writes ahead of it and the cycles of HIT_ALLOWANCE.
+  // An entry is marked aged on a tick of a counter, so its aged time depends on where it enters between two ticks. The
+  // rounds therefore use an odd AGE_CAP and start at four places on a grid of twice its length.
+  task automatic writes_behind_reads();
+    int       starts[4] = '{0, 9, 4, 13};
+    axi_burst writes[$];
+    axi_burst opener;
+    line_t    line;
+    longint   stream_end;
+    longint   waited;
+    longint   earliest;
+    longint   latest;
+    int       cap;
+    int       bound;
+    set_register(AGE_CAP, 9);
+    wait_landed();
+    cap = 16 * config_mirror.in_force(AGE_CAP, cycle);
+    bound = 17 * config_mirror.in_force(AGE_CAP, cycle) + config_mirror.in_force(T_RTW, cycle) + 2 * 4 + HIT_ALLOWANCE;
+    opener = read_line(1, 59, line_at(4, 12, 18'h85, 31));
+    wait_read(opener);
+    stream_end = cycle + 50 + $size(starts) * (bound + 80);
+    fork
+      read_stream(0, 4, 1, 18'h84, 50 + $size(starts) * (bound + 80), 0);
+    join_none
+    wait_cycles(50);
+    foreach (starts[round]) begin
+      while (cycle % 18 != starts[round]) @(posedge clk_mc);
+      writes.delete();
+      for (int index = 0; index < 3; index++) writes.push_back(write_line(1, 56 + index, line_at(4, 12, 18'h85, 3 * round + index)));
+      foreach (writes[index]) wait_write(writes[index]);
+      earliest = 2 * bound;
+      latest = 0;
+      foreach (writes[index]) begin
+        line = writes[index].visits[0].line;
+        wait_line_written(line, 0, 2 * bound);
+        if (!dram_last_wr.exists(line)) continue;
+        waited = dram_last_wr[line] - writes[index].handshake_cycle;
+        if (waited < earliest) earliest = waited;
+        if (waited <= cap) begin
+          report_error($sformatf("write %0d of round %0d under a read stream in channel 4 reached the DRAM %0d cycles after its AW, before the age cap of %0d",
+                                 index + 1, round, waited, cap));
+        end
+        waited = dram_last_wr[line] - writes[index].b_cycle;
+        if (waited > latest) latest = waited;
+        if (waited > bound) begin
+          report_error($sformatf("write %0d of round %0d under a read stream in channel 4 reached the DRAM %0d cycles after its B (at most %0d)",
+                                 index + 1, round, waited, bound));
+        end
+      end
+      $display("age cap under a read stream, round %0d: WRs from %0d cycles after their AW (cap %0d) to %0d after their B (at most %0d)",
+               round, earliest, cap, latest, bound);
+    end
+    while (cycle < stream_end) @(posedge clk_mc);
+    wait_idle();
+    set_register(AGE_CAP, 4);
+    wait_landed();
   endtask
 
   // A drain of row hits must carry one WR every four cycles, at the least and the largest write latency
