@@ -139,10 +139,11 @@ outstanding.
        26, a read hit in bank 14 behind a RD of its row that follows an ACT in bank 10, a
        write behind a queued read of its line in channel 7 (the twentieth of twenty reads held
        by T_RCD 63, and three more writes that fill the bank group's share) and then behind a
-       lone read, eight writes to one bank group of channel 1 under a read stream, three
-       writes to bank group 1 of channel 5 under a read stream followed by a write to group 2
-       from port 0 and a fourth to group 1 from port 1 in the same cycle, and an age order
-       phase in channels 0, 1, 4 and 5: with AGE_CAP 1, T_WTR and T_RTW 4, a stream of 32
+       lone read in bank group 1, eight writes to one bank group of channel 1 under a read
+       stream, four writes that fill bank group 1 of channel 5 under a read stream, the second
+       a row hit that drains first, followed by a write to group 2 from port 0 and a fifth to
+       group 1 from port 1 in the same cycle, and an age order phase in channels 0, 1, 4 and
+       5: with AGE_CAP 1, T_WTR and T_RTW 4, a stream of 32
        reads to bank 8 held back by T_RAS 127, T_RP 63 and T_RCD 63 fills each read queue,
        then three writes to each of banks 8 and 4 and four more reads
      - prints ``FIGURE throughput_gbps``: AXI bytes read and written over 4,000 cycles after
@@ -197,16 +198,19 @@ outstanding.
      - T_REFIPB 120 with random traffic, a stream of reads alone, two age-cap cases (AGE_CAP 4,
        at most 16 reads outstanding per port): a row miss behind younger hits, and ten reads
        to channel 3 behind a stream of full-line writes from both ports that keeps the channel
-       in a drain. Then ten reads to channel 4 behind such a drain at the reset AGE_CAP, and at
-       AGE_CAP 9 four rounds of three writes to bank group 3 of channel 4 under a read stream.
-       Last, T_FAW 40 with row misses across all banks of a channel
+       in a drain. Then seventeen reads to channel 4 behind such a drain at the reset AGE_CAP
+       and, 100 cycles later, two more from one port, and at AGE_CAP 9 four rounds of three
+       writes to bank group 3 of channel 4 under a read stream, started at four consecutive
+       places modulo 9. Last, T_FAW 40 with row misses across all banks of a channel
      - at least one refresh inside a write drain and none forced under mixed traffic, at least
        one forced refresh under reads alone, the miss reaching the DRAM within 4 x 16 + 16 +
        T_RTP + T_RP + T_RCD + 4 cycles of its AR, each read behind the drain within that
-       allowance plus 4 + T_WTR cycles per read, no read behind the channel 4 drain and no
-       write under the read stream within 16 x AGE_CAP cycles of its handshake, each of those
-       writes within 17 x AGE_CAP + T_RTW + 8 + 12 cycles of its B, at least one ACT held by
-       T_FAW, row-hit protection in the read phases
+       allowance plus 4 + T_WTR cycles per read, each read behind the channel 4 drain within
+       17 x AGE_CAP + 16 + T_RTP + T_RP + T_RCD + 4 cycles plus 4 + T_WTR for itself and each
+       read of its wave ahead of it, the last two in arrival order, no read behind that drain
+       and no write under the read stream within 16 x AGE_CAP cycles of its handshake, each of
+       those writes within 17 x AGE_CAP + T_RTW + 8 + 12 cycles of its B, at least one ACT held
+       by T_FAW, row-hit protection in the read phases
    * - write_latency
      - TPHY_WRLAT 8 and then 31, rows opened in four bank groups of channel 1, 48 full-line
        writes to them from both ports
@@ -276,6 +280,9 @@ A few figures are the bench's own, because the contract does not give them:
   then on it goes first (*Ersatz-DMC block specification*, Scheduling, "Aged misses"). For a row
   miss under a drain the read_priority bound adds the PRE's wait of T_WR after the bank's last
   WR, T_RP and T_RCD, or T_WTR where that is longer, and the 12 cycles of the read hit bound.
+* Every entry counts the ticks of one counter, so an older entry is marked aged no later than a
+  younger one. Two reads of one port that wait behind a drain and hit one open row are equally
+  ready once they are past the cap, so they reach the DRAM in the order of their AR handshakes.
 * In a drain, a read that a queued write waits on is due at once. The rule is a finding of the
   message and pipeline models (*Protocol models*, Findings, "Waited-on read in a drain") and
   is not in the Scheduling list of the specification. The write's B is taken as the latest time
@@ -344,6 +351,16 @@ to 2.5 s against 1.5 to 2.3 s, workload 3.7 to 4.7 s against 3.2 to 5.0 s, and r
 bench 40.1 s in the next, at a load average of 14, so against the command's 40 s the machine's
 load weighs more than these cases.
 
+The cases for survivors 99, 104 and 105 were then reworked in workload and refresh, and the
+rounds at AGE_CAP 9 moved (see Top survivors below). Both runs pass in the four-state simulator
+and from random start 1. Workload grew from 10,516 to 10,633 cycles and refresh from 11,855 to
+11,932 in Verilator (10,660 and 11,958 in the four-state simulator). The other ten runs are
+unchanged and were run again in Verilator only. All twelve, run one after the other in the
+command's mutant model without a mutant, took 38.2 s of CPU time together, and the previous
+bench 36.0 s in the next pass. Repeated runs gave 4.6 to 4.8 s for workload against 3.5 to
+4.7 s, and 4.1 to 6.0 s for refresh against 3.9 to 4.5 s, so the margin to the command's 40 s
+is now under 2 s.
+
 Mutant verdicts
 ~~~~~~~~~~~~~~~
 
@@ -364,8 +381,9 @@ With the read_priority cases at the end of the counterexamples run (commit 75077
 partition's whole sign-off run catches 28 of 30 over all modules and 18 of 20 in control logic,
 and passes. Its survivors are 7 and 8 over all modules and 101 and 102 in control logic. The
 top's draw has not been judged with these cases by a run of the mutant check alone; its whole
-sign-off run of run 014 judges it. Nor has it been judged with the cases added for its own
-survivors below.
+sign-off run of run 014 judges it. With the cases first added for its own survivors, the
+command's mutant check caught 98 and 109 of them and left 99, 104 and 105. The reworked cases
+below have been judged only in the command's mutant model, run by run.
 
 The top's middle columns were taken on the RTL before the reorder buffer's return buses were
 chained (commit 278fe8e). On the RTL of that commit, with this bench, the command's check on
@@ -387,70 +405,88 @@ against write entry 5 in channel 4, and bit 4 of write entry 10's line in channe
 the age order phase). The last of these is caught because the third write of bank group 2 in
 channel 5 happens to hold a write-buffer line with bit 4 set.
 
-The draw then left the seven below. Cases added for them catch five of the six in control
-logic, and the sixth changes only an order that the contract leaves free.
+The draw then left the seven below. Cases were added to smoke, workload and refresh for the six
+in control logic. The command's mutant check on that bench caught 98 and 109 and left 99, 104
+and 105, because the copies made by hand to try those cases changed every entry of a queue or
+bank group, and the command's mutants change one entry each (for 99 only the aged flag, not the
+count behind it). The cases for 99, 104 and 105 were then reworked against the command's own
+mutants. Each of the five in control logic that a case covers now fails its run in the
+command's mutant model, and the sixth changes only an order that the contract leaves free. The
+six are in the control draw, which met its bar with them.
 
-======================================================= ==========================================
-place and change                                        reason
-======================================================= ==========================================
-sync_reset.v:11, u_channel2 clk_dfi reset synchronizer  the flip-flops it clears are already low,
-output stuck at 1                                       see mutant 7 of the partition below
-free_list.v:84, reset value of reorder-buffer free      which AXI port takes a bank's last free
-list 0's port turn inverted                             slot first is free
-bank_state.v:178, channel 6 bank 2's ACT count          caught by smoke
-decrement bit 1 inverted
-read_queue.v:163, channel 4's age tick stuck at 1 for   caught by refresh
-the aged flags
-write_queue.v:148, channel 7's wait-entry compare       caught by workload
-inverted
-request_intake.v:199, channel 5's bank group 1 select   caught by workload
-stuck at 1 for the write payload load
-write_queue.v:131, channel 4 write entry 14's age       caught by refresh
-bit 2 inverted
-======================================================= ==========================================
+=== ======================================================= ======================================
+no. place and change                                        reason
+=== ======================================================= ======================================
+19  sync_reset.v:11, u_channel2 clk_dfi reset synchronizer  the flip-flops it clears are already
+    output stuck at 1                                       low, see mutant 7 of the partition
+                                                            below
+93  free_list.v:84, reset value of reorder-buffer free      which AXI port takes a bank's last
+    list 0's port turn inverted                             free slot first is free
+98  bank_state.v:178, channel 6 bank 2's ACT count          caught by smoke
+    decrement bit 1 inverted
+99  read_queue.v:163, channel 4's age tick taken as 1 in    caught by refresh
+    the aged flag of read entry 18
+104 write_queue.v:148, channel 7's wait-entry compare       caught by workload
+    inverted for write entry 4
+105 request_intake.v:199, channel 5's bank group 1 select   caught by workload
+    stuck at 1 in the payload load of write entry 5
+109 write_queue.v:131, channel 4 write entry 14's age       caught by refresh
+    bit 2 inverted
+=== ======================================================= ======================================
 
-The last six are in the control draw, which met its bar with them. "Caught" means that the run
-named failed with the change and passed without it in the four-state simulator, and passes
-without it in Verilator too. The change was made on a scratch copy of the RTL and limited to the
-named channel, bank or entry.
+"Caught" means that the run named failed in the command's mutant model, built from the command's
+mutated netlist with Verilator and this bench as the command builds it and run with
+``+signoff_mutant=N``, and passed in the same model without the mutant. Every run named also
+passes in the four-state simulator. The command's whole mutant check has not been run on this
+version of the bench.
 
-* free_list.v:84. The turn decides which port gets the last free slot of reorder-buffer bank 0
+* 93. The turn decides which port gets the last free slot of reorder-buffer bank 0
   when both ports want it in one cycle, and the change gives the first such turn after a reset
   to port 1. The other port's AR then waits for a slot. Interfaces states no order between the
   two ports' reads, and the R data and order per ID are the same either way, so no check can
   fail on it. Not tried.
-* bank_state.v:178. The wait after a PRE of channel 6's bank 2 ends two cycles early or late,
-  depending on T_RP, and at 17 an ACT follows its PRE by 15 cycles. No run had a row conflict in
-  that bank. Smoke now ends with a row conflict in every bank of every channel, so that each
-  ACT waits for T_RP alone. Caught: "DRAM channel 6: ACT bank 2 at cycle 5267 breaks T_RP: 15
-  cycles after cycle 5252, needs 17".
-* read_queue.v:163. Channel 4's reads are marked aged 17 cycles after they enter and then go
-  ahead of a drain. No run checked that a read behind a drain waits for the cap. The refresh
-  run now sends ten reads to channel 4 behind a drain that does not end, at the reset AGE_CAP.
-  Caught: the reads reached the DRAM 41 to 66 cycles after their AR, against more than 256
-  (284 to 308 without the change).
-* write_queue.v:148. A write's wait on a read ends when any other read issues, and not when its
-  own does. In the workload's case the nineteen older reads ended the wait, and the read went
-  first only because it was due at once. The workload run now also sends a write behind a lone
-  read in channel 7, whose wait never ends with the change. Caught: "no WR to line 003b1627
-  (channel 7 bank 9 row 3b1 column 4) within 4352 cycles" (10 cycles after the RD without the
-  change, against 22).
-* request_intake.v:199. Every write that enters channel 5 also loads the payload of bank group
-  1's free entry, which is then not offered in the next cycle. A group 1 write that needs the
-  last free entry in that cycle is dropped after its B. The new case fills three of the group's
-  four entries and then sends a write to group 2 and a fourth to group 1 together. Caught in
-  Verilator, whose run does not meet the coincidence in the traffic phase (nor did the
-  command's): "no WR to line 003c5125 (channel 5 bank 4 row 3c5 column 4) within 4352 cycles".
-  The four-state simulator already meets it there, where a write of channel 5 is lost and the
-  arrival order check fails at cycle 5889. A scratch copy of the bench without the traffic phase
-  fails on the same line as Verilator.
-* write_queue.v:131. Bit 2 of write entry 14's age count flips in every cycle without a tick, so
-  the entry is marked aged four ticks early or late, or on time, depending on where it entered
-  between two ticks. Tried first at AGE_CAP 16 in four rounds, which passed, because every write
-  entered where the count ends on time. At AGE_CAP 9 the third write of a round is four ticks
-  late when it enters on the other side. Caught in three rounds of four: "write 3 of round 0
-  under a read stream in channel 4 reached the DRAM 199 cycles after its B (at most 183)" (at
-  most 169 without the change).
+* 98. The wait after a PRE of channel 6's bank 2 ends two cycles early or late, depending on
+  T_RP, and at 17 an ACT follows its PRE by 15 cycles. No run had a row conflict in that bank.
+  Smoke now ends with a row conflict in every bank of every channel, so that each ACT waits for
+  T_RP alone. Caught: "DRAM channel 6: ACT bank 2 at cycle 5270 breaks T_RP: 15 cycles after
+  cycle 5255, needs 17".
+* 99. Read entry 18 of channel 4 is marked aged in the cycle after its count reaches 16, which
+  is up to AGE_CAP - 1 cycles before its 17th tick. No read used that entry behind a drain.
+  Refresh now sends seventeen reads to channel 4 behind a drain that does not end, at the reset
+  AGE_CAP, which take entries 0 to 16, and 100 cycles later a pair from port 0 that takes
+  entries 17 and 18. The first wave has issued by the time the pair is past the cap. The pair
+  hits the row that the first wave opened, and the older read must be marked aged no later
+  than the younger, so its RD must come first. Caught: "read of line 00086694 (channel 4 bank 9
+  row 86 column 18) behind a write drain reached the DRAM at cycle 8104, not after the older
+  read of line 0008668c (channel 4 bank 9 row 86 column 17) at cycle 8110" (8120 and 8124
+  without it). The pair shows the change only when no tick falls between their arrivals, one
+  cycle apart, which holds in this run and would fail at one of the 16 phases of the tick. The
+  times against the cap do not show it, because the entry is still marked aged at least 15 x
+  AGE_CAP cycles after it enters, and the first RD came 271 cycles after its AR against a cap
+  of 256.
+* 104. Write entry 4's wait on a read ends when another read issues, and not when its own
+  does. The write behind a lone read in channel 7 now goes to bank 5, in bank group 1, whose
+  part of the queue is empty, so it takes entry 4 and its wait never ends. Caught: "no WR to
+  line 003b1527 (channel 7 bank 5 row 3b1 column 4) within 4352 cycles" (10 cycles after the
+  RD without it, against 22).
+* 105. Every write that enters channel 5 also loads the payload of write entry 5 while that
+  entry is bank group 1's vacant one, which is then not offered in the next cycle. A group 1
+  write that needs entry 5 as its group's last free entry in that cycle is dropped after its
+  B. Workload now fills group 1 with four writes under a read stream, which starts a drain.
+  The second write hits a row that a read opened and the others miss, so it drains first and
+  entry 5 is the one left free. A write to group 2 and a fifth write to group 1 then enter
+  back to back. Caught: "no WR to line 003c552d (channel 5 bank 5 row 3c5 column 5) within
+  4352 cycles".
+* 109. Bit 2 of write entry 14's age count flips in every cycle without a tick, so the entry
+  is marked aged four ticks late when it enters an even number of cycles before a tick, and on
+  time otherwise. The four rounds of the refresh run started at cycles 0, 9, 4 and 13 on a grid
+  of 18, which meet only two places between the ticks of AGE_CAP 9. The reworked case for 99
+  moved the counter's phase, and refresh then passed with the mutant. The rounds now start at
+  0, 10, 2 and 12, four consecutive places modulo 9, so that at least one of them meets an even
+  distance whatever the phase. Caught: "write 3 of round 1 under a read stream in channel 4
+  reached the DRAM 200 cycles after its B (at most 183)" (at most 166 without the change). It
+  was also caught with delays of 0 to 8 cycles added before the AGE_CAP write, and with
+  ``+seed=2``.
 
 Partition survivors
 ~~~~~~~~~~~~~~~~~~~

@@ -873,7 +873,8 @@ module dmc_tb;
 
   // A write behind a lone read of its line in channel 7, which T_RCD 63 holds. Once the read's RD has issued no read is
   // left in the channel, so the write drains at once and its WR must follow the RD within T_RTW and the pick, DFI and
-  // phase cycles of HIT_ALLOWANCE.
+  // phase cycles of HIT_ALLOWANCE. The write goes to bank group 1, whose part of the write queue is empty, so it takes
+  // write entry 4.
   task automatic write_behind_lone_read();
     axi_burst read;
     axi_burst write;
@@ -881,7 +882,7 @@ module dmc_tb;
     longint   gap;
     int       bound;
     bound = config_mirror.in_force(T_RTW, cycle) + HIT_ALLOWANCE;
-    line = line_at(7, 9, 18'h3B1, 4);
+    line = line_at(7, 5, 18'h3B1, 4);
     read = read_line(0, 8, line);
     while (read.handshake_cycle < 0) @(posedge clk_mc);
     wait_cycles(4);
@@ -926,23 +927,32 @@ module dmc_tb;
     end
   endtask
 
-  // Three writes to bank group 1 of channel 5 wait under a read stream. A write to bank group 2 from port 0 and a
-  // fourth write to group 1 from port 1 are then offered together, so they enter the channel back to back in that
-  // order, and the second takes the last free entry of its group. Every one of them must reach the DRAM.
+  // Four writes fill bank group 1 of channel 5 under a read stream, which starts a drain. The second hits a row that a
+  // read opened beforehand and the others miss, so it drains first and leaves the second entry of the group free, and
+  // the drain then ends. A write to bank group 2 from port 0 and a fifth write to group 1 from port 1 are then offered
+  // together, so they enter the channel back to back in that order, and the second takes the last free entry of its
+  // group. Every one of them must reach the DRAM.
   task automatic last_group_entry();
     axi_burst writes[$];
+    axi_burst opener;
     line_t    line;
     longint   stream_end;
+    opener = read_line(0, 55, line_at(5, 4, 18'h3C6, 31));
+    wait_read(opener);
     fork
       read_stream(0, 5, 0, 18'h3C4, 300, 0);
     join_none
     stream_end = cycle + 300;
     wait_cycles(50);
-    for (int index = 0; index < 3; index++) writes.push_back(write_line(1, 50 + index, line_at(5, 4, 18'h3C5, index)));
+    for (int index = 0; index < 4; index++) begin
+      line = index == 1 ? line_at(5, 4, 18'h3C6, 1) : line_at(5, 5, 18'h3C5, index);
+      writes.push_back(write_line(1, 50 + index, line));
+    end
     foreach (writes[index]) wait_write(writes[index]);
+    wait_line_written(writes[1].visits[0].line, 0, 200);
     wait_cycles(8);
-    writes.push_back(write_line(0, 53, line_at(5, 8, 18'h3C5, 3)));
-    writes.push_back(write_line(1, 54, line_at(5, 4, 18'h3C5, 4)));
+    writes.push_back(write_line(0, 53, line_at(5, 8, 18'h3C5, 4)));
+    writes.push_back(write_line(1, 54, line_at(5, 5, 18'h3C5, 5)));
     foreach (writes[index]) wait_write(writes[index]);
     while (cycle < stream_end) @(posedge clk_mc);
     wait_idle();
@@ -1414,32 +1424,50 @@ module dmc_tb;
     drain_and_check();
   endtask
 
-  // Ten reads of channel 4 behind a stream of full-line writes from both ports that keeps the channel in a drain. At the
+  // Reads of channel 4 behind a stream of full-line writes from both ports that keeps the channel in a drain. At the
   // reset value of AGE_CAP each read must wait until it is past the cap, so its RD comes more than 16 x AGE_CAP cycles
-  // after its AR, and within the allowance of the same case at AGE_CAP 4.
+  // after its AR, and within the allowance of the same case at AGE_CAP 4 for it and the reads of its wave ahead of it.
+  // Seventeen reads take read entries 0 to 16 and have issued before a last pair from port 0 takes entries 17 and 18.
+  // The pair hits the row that the first wave opened, and the older read is marked aged no later than the younger, so
+  // its RD must come first.
   task automatic reads_behind_drain();
-    axi_burst aged[10];
+    axi_burst aged[19];
+    int       wave[19];
+    longint   base;
     longint   allowance;
     longint   waited;
     longint   least;
+    longint   most;
     int       cap;
+    line_t    older;
+    line_t    younger;
     set_register(AGE_CAP, REGISTER_RESET[AGE_CAP]);
     wait_landed();
     cap = 16 * config_mirror.in_force(AGE_CAP, cycle);
-    allowance = 17 * config_mirror.in_force(AGE_CAP, cycle) + 16 + config_mirror.in_force(T_RTP, cycle) +
-                config_mirror.in_force(T_RP, cycle) + config_mirror.in_force(T_RCD, cycle) +
-                (4 + config_mirror.in_force(T_WTR, cycle)) * $size(aged) + 4;
+    base = 17 * config_mirror.in_force(AGE_CAP, cycle) + 16 + config_mirror.in_force(T_RTP, cycle) +
+           config_mirror.in_force(T_RP, cycle) + config_mirror.in_force(T_RCD, cycle) + 4;
     fork
-      write_stream(0, 4, 200 + cap + 150);
-      write_stream(1, 4, 200 + cap + 150);
+      write_stream(0, 4, 200 + 100 + cap + 150);
+      write_stream(1, 4, 200 + 100 + cap + 150);
     join_none
     wait_cycles(200);
-    foreach (aged[index]) aged[index] = read_line(index % 2, 48 + index, line_at(4, 9, 18'h86, index));
+    for (int index = 0; index < 17; index++) begin
+      aged[index] = read_line(index % 2, 48 + index, line_at(4, 9, 18'h86, index));
+      wave[index] = index;
+    end
+    wait_cycles(100);
+    for (int index = 17; index < 19; index++) begin
+      aged[index] = read_line(0, 48 + index, line_at(4, 9, 18'h86, index));
+      wave[index] = index - 17;
+    end
     foreach (aged[index]) wait_read(aged[index]);
-    least = allowance;
+    least = 2 * cap;
+    most = 0;
     foreach (aged[index]) begin
+      allowance = base + (4 + config_mirror.in_force(T_WTR, cycle)) * (wave[index] + 1);
       waited = dram_last_rd[aged[index].reads[0].line] - aged[index].handshake_cycle;
       if (waited < least) least = waited;
+      if (waited > most) most = waited;
       if (waited <= cap) begin
         report_error($sformatf("read %0d of %0d behind a write drain in channel 4 reached the DRAM %0d cycles after its AR, before the age cap of %0d",
                                index + 1, $size(aged), waited, cap));
@@ -1449,8 +1477,17 @@ module dmc_tb;
                                index + 1, $size(aged), waited, allowance));
       end
     end
-    $display("age cap under a write drain in channel 4: reads %0d to %0d cycles after their AR (cap %0d, allowance %0d)", least,
-             dram_last_rd[aged[$size(aged) - 1].reads[0].line] - aged[$size(aged) - 1].handshake_cycle, cap, allowance);
+    $display("age cap under a write drain in channel 4: reads %0d to %0d cycles after their AR (cap %0d)", least, most, cap);
+
+    // Last pair in arrival order
+    older = aged[17].reads[0].line;
+    younger = aged[18].reads[0].line;
+    $display("age cap under a write drain in channel 4: last pair's RDs at cycles %0d and %0d", dram_last_rd[older],
+             dram_last_rd[younger]);
+    if (dram_last_rd[younger] <= dram_last_rd[older]) begin
+      report_error($sformatf("read of %s behind a write drain reached the DRAM at cycle %0d, not after the older read of %s at cycle %0d",
+                             line_text(younger), dram_last_rd[younger], line_text(older), dram_last_rd[older]));
+    end
     wait_idle();
   endtask
 
@@ -1459,9 +1496,10 @@ module dmc_tb;
   // row opened beforehand, so each WR comes more than 16 x AGE_CAP cycles after its AW, and within 17 x AGE_CAP cycles
   // of its B plus T_RTW, the two writes ahead of it and the cycles of HIT_ALLOWANCE.
   // An entry is marked aged on a tick of a counter, so its aged time depends on where it enters between two ticks. The
-  // rounds therefore use an odd AGE_CAP and start at four places on a grid of twice its length.
+  // rounds therefore use an odd AGE_CAP and start on a grid of twice its length, at four places that are consecutive
+  // modulo AGE_CAP, so that their writes meet the ticks at four different places whatever the counter's phase.
   task automatic writes_behind_reads();
-    int       starts[4] = '{0, 9, 4, 13};
+    int       starts[4] = '{0, 10, 2, 12};
     axi_burst writes[$];
     axi_burst opener;
     line_t    line;
