@@ -668,7 +668,7 @@ The figures below replace the planned values above. Each names the run that made
 The partition's come from its routed and extracted layout (run 003) and the sign-off timing run
 (run 005), confirmed by the whole sign-off run of its rebuilt layout (run 011) and by its
 passing sign-off run with the current bench. The top's come from its final layout with the
-flow's extraction (run 014).
+flow's extraction and from its whole sign-off run (run 015).
 
 ========================================== ======================= ===================================
 figure                                     planned                 measured
@@ -679,7 +679,7 @@ partition core                             107.03 x 71.28 um       114.9 x 76.7 
 partition utilization after routing        under 75%               72% (run 003)
 ``WRITE_QUEUE_DEPTH``                      24                      16
 top cells of its own                       18,000                  81,245 by the sign-off
-                                                                   command's count (run 014, RTL of
+                                                                   command's count (run 015, RTL of
                                                                    commit 278fe8e)
 clk_mc insertion inside a partition        300 ps                  231 to 253 ps at SS (run 005)
 clk_mc skew inside a partition             25 ps                   27.9 ps (run 005)
@@ -690,11 +690,11 @@ partition setup and hold                   met                     +65.7 ps at S
                                                                    (run 005)
 throughput, workload run                   115.0 GB/s              43.21 GB/s (testbench, workload,
                                                                    commit 278fe8e)
-top setup and hold at SS, FF               met                     +56.3 ps at SS, +4.5 ps, extracted
-                                                                   by the flow (run 014)
-clk_mc insertion and skew across block     595 ps, 100 ps          487.8 ps, 93.3 ps (run 014)
-hold buffers, top                          under 10% of cell area  8.60% (run 014)
-top IR drop                                2%                      not yet measured (run 014)
+top setup and hold at SS, FF               met                     +60.9 ps at SS, +6.1 ps at FF by
+                                                                   the sign-off command (run 015)
+clk_mc insertion and skew across block     595 ps, 100 ps          487.8 ps, 93.3 ps (run 015)
+hold buffers, top                          under 10% of cell area  8.61% (run 015)
+top IR drop                                2%                      not ended in run 015
 ========================================== ======================= ===================================
 
 RTL freeze

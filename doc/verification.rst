@@ -379,11 +379,12 @@ draw                             bar              previous bench   this bench,  
 
 With the read_priority cases at the end of the counterexamples run (commit 750775c), the
 partition's whole sign-off run catches 28 of 30 over all modules and 18 of 20 in control logic,
-and passes. Its survivors are 7 and 8 over all modules and 101 and 102 in control logic. The
-top's draw has not been judged with these cases by a run of the mutant check alone; its whole
-sign-off run of run 014 judges it. With the cases first added for its own survivors, the
-command's mutant check caught 98 and 109 of them and left 99, 104 and 105. The reworked cases
-below have been judged only in the command's mutant model, run by run.
+and passes. Its survivors are 7 and 8 over all modules and 101 and 102 in control logic. With
+the cases first added for the top's own survivors, the command's mutant check on the top caught
+98 and 109 of them and left 99, 104 and 105. With the reworked cases (commit 300a9ec) its check
+catches 29 of 30 over all modules and 19 of 20 in control logic, and leaves only 19 and 93 (run
+015). The partition's check on the same bench still catches 28 of 30 and 18 of 20, with the same
+survivors, and the bench, coverage and gate-level checks of both levels pass on it.
 
 The top's middle columns were taken on the RTL before the reorder buffer's return buses were
 chained (commit 278fe8e). On the RTL of that commit, with this bench, the command's check on

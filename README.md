@@ -15,7 +15,7 @@ interface on the bottom edge, and the three M6 bands kept free for the top's spi
 
 ![The routed top](doc/images/ersatz_dmc.png)
 
-*The top after its final stage (run 014): the west strip with the AXI and APB logic, the two
+*The top after its final stage (run 015): the west strip with the AXI and APB logic, the two
 rows of partitions, and the memory band between them with the reorder buffer's banks below
 the write buffer's.*
 
@@ -28,41 +28,42 @@ partition's die of 115.992 x 77.760 um and the top's of 575.856 x 326.160 um.
 
 - Closed: the RTL of both levels at full size; all twelve testbench runs pass on it; the
   protocol models pass. The partition `dmc_channel` gives SIGNOFF PASS in its whole sign-off
-  run (26 checks, mutants 28 of 30 and 18 of 20), on the layout of run 011 and the bench of
-  commit 750775c. The top `ersatz_dmc` is routed to GDS with no router violation left, and
-  meets setup (+56.3 ps at SS) and hold (+4.5 ps) in the flow's own extracted timing (run 014).
+  run (26 checks), on the layout of run 011, which the current flow rebuilds identical. On the
+  current bench (commit 300a9ec) its bench, coverage, gate-level and mutant checks pass again
+  (28 of 30 and 18 of 20). The top `ersatz_dmc` is routed to GDS with no router violation and
+  no pin over a slew, load or fanout limit in the flow's extraction (run 015). In its whole
+  sign-off run the command passes lock, design, structure, bench, equiv, coverage, crossings,
+  rtl, gatesim, placement, mutants, lvs, drc, grid, power, parasitics, slack and corners; its
+  timing meets setup and hold in both modes at SS, TT and FF (+60.9 ps setup at SS, +6.1 ps
+  hold at FF). With the current bench the top's mutant check catches 29 of 30 and 19 of 20.
   The project's own checks pass on both final layouts: clock insertion and skew across the
-  block (clk_mc 487.8 ps and 93.3 ps), hold-cell shares (partition 1.21%, top 8.60%), SLVT
-  shares, scan shift through all 73 chains, and flat timing across the hierarchy. The
-  four-state reset check and the DFI launch check passed on the same RTL and partition
-  netlist in run 011 and were not run again.
-- Open: the top's whole sign-off run (run 014) passes lock, design, structure, bench,
-  coverage, equiv, rtl, placement, gatesim, mutants, crossings, grid and lvs. It was still
-  running when this status was written (its DRC had judged about 140 of 383 windows, and two of its
-  six timing sessions had not started) and was stopped with the session, so the top's timing,
-  DRC, IR, power, electrical, constraint, level and record checks stay unjudged by the command.
-  One pin (load_slew68019/A, 370.9 ps at SS against 320 ps) is over the slew limit in the
-  timing reports that it wrote. The
-  top has 81,245 cells of its own against the 54,000 that sign-off allows, and the workload
-  run measures 43.21 GB/s against 115.0. Every miss is listed with its figure in
-  [signoff/pending](signoff/pending).
+  block, hold-cell and SLVT shares, scan shift through all 73 chains, flat timing across the
+  hierarchy, the four-state reset check and the DFI launch check.
+- Open, each listed with its figure in [signoff/pending](signoff/pending): the top has 81,245
+  cells of its own against the 54,000 that sign-off allows; two input ports (axi1_arid[0] and
+  axi1_arid[4]) lost their port buffers to the setup repair at detailed placement; the
+  command's routing rule pass ran out of its 30 minutes on the top's second strip and is
+  unjudged (its first strip reported 11 markers that the router's own check does not see); the
+  workload run measures 43.21 GB/s against 115.0. The top's whole run (run 015) had not ended
+  its macros, clocks, ir, sdc, constrained, exceptions, levels and record checks when this
+  status was written, so those stay unjudged by the command.
 
 ## Targets
 
 | target | limit | measured |
 |---|---|---|
 | partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (sign-off run recorded in commit 251c139) |
-| top setup and hold | met | flow's extraction: +56.3 ps setup at SS, +4.5 ps hold (run 014); sign-off command, sessions that ended: func TT +588.9 / +82.5 ps, func FF +743.2 / +44.0 ps, shift SS +4,263 / +148.9 ps, shift TT +4,466 / +82.5 ps (setup / hold); func SS and shift FF not run |
-| flat timing across the hierarchy, paths between registers | met | +65.7 ps setup (func, SS), +5.3 ps hold (FF), both modes and three corners (run 014) |
-| clk_mc insertion / skew across the block | 595 ps / 100 ps | 487.8 ps, 93.3 ps (own check on run 014's final layout, extracted) |
-| clk_dfi insertion / skew per partition | 714 ps / 80 ps | 477.8 ps across the block, 10.5 ps (run 014) |
-| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.21% (run 011's layout); top 8.60% (run 014) |
-| SLVT share of cells | 32% | partition 4.60%; top 8.13%, whole block 5.66% (run 014) |
-| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 011); top not ended in run 014 |
+| top setup and hold, both modes, SS/TT/FF | met | sign-off command: +60.9 ps setup (func SS), +6.1 ps hold (FF); flow's extraction +55.1 ps and +4.5 ps (run 015) |
+| flat timing across the hierarchy, paths between registers | met | +65.7 ps setup (func, SS), +5.3 ps hold (FF), both modes and three corners (run 015) |
+| clk_mc insertion / skew across the block | 595 ps / 100 ps | 487.8 ps, 93.3 ps (own check on run 015's final layout, extracted) |
+| clk_dfi insertion / skew per partition | 714 ps / 80 ps | 477.8 ps across the block, 10.5 ps (run 015) |
+| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.21% (run 011's layout); top 8.61% (run 015) |
+| SLVT share of cells | 32% | partition 4.60%; top 8.12%, whole block 5.66% (run 015) |
+| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 011); top not ended in run 015 |
 | sustained throughput (workload run) | 115.0 GB/s | 43.21 GB/s (testbench, `+test=workload`, commit 278fe8e) |
-| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,245 (sign-off's count on run 014's synthesis, RTL of commit 278fe8e) |
+| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,245 (sign-off's count in run 015, RTL of commit 278fe8e) |
 | partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 33,444 (run 011) |
-| mutants caught, all modules / control logic | 85% / 70% | top 29 of 30 / 14 of 20, passes (CI on commit 251c139); partition 28 of 30 / 18 of 20, passes (sign-off run, commit 251c139) |
+| mutants caught, all modules / control logic | 85% / 70% | top 29 of 30 / 19 of 20; partition 28 of 30 / 18 of 20 (sign-off command on the bench of commit 300a9ec, run 015) |
 
 ## Use
 
@@ -86,7 +87,7 @@ Other targets:
 - `make DESIGN=ersatz_dmc final gds`: the top to GDS, after the partition's views (about 30
   minutes on 8 threads, 8 of them in the GDS merge)
 - `make handoff`: both levels' hand-off views in build/handoff/
-- `make own-checks`: the project's own checks (doc/own_checks.rst)
+- `make own-checks`: the project's own checks (Own checks)
 - `make signoff`: every level from a clean checkout to GDS, then the sign-off command and the
   own checks
 
