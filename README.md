@@ -75,7 +75,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 partition's flow through global placement and scan stitching with its floorplan and scan
 checks, the equivalence of that netlist with the RTL, and the early constraint checks of both
 levels. It passed in 28 minutes on 15 cores, in a fresh clone with an empty HOME, on commit
-251c139.
+300a9ec, the last that changed the bench or the flow.
 
 Other targets:
 
