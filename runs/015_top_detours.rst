@@ -125,6 +125,13 @@ the others      not      macros, clocks, ir, sdc, constrained, exceptions, level
 A check marked pass here passed every item and failed only "nothing fails
 under the pending row", because its row was written before the run.
 
+The run had taken 4 hours 10 minutes when the session had to land, and was
+stopped. Its timing sessions ran one at a time on one thread each (about 12
+minutes each); after them its constraint audit of shift SS, one session on
+one thread, had judged 2,845 ports in 46 minutes and was still running 54
+minutes in, with the func SS audit and the VSS drop analysis still to come.
+A next whole run needs about six hours unless these go faster.
+
 The command's timing, worst slack of each session:
 
 ::
