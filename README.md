@@ -33,7 +33,8 @@ partition's die of 115.992 x 77.760 um and the top's of 575.856 x 326.160 um.
   (28 of 30 and 18 of 20). The top `ersatz_dmc` is routed to GDS with no router violation and
   no pin over a slew, load or fanout limit in the flow's extraction (run 015). In its whole
   sign-off run the command passes lock, design, structure, bench, equiv, coverage, crossings,
-  rtl, gatesim, placement, mutants, lvs, drc, grid, power, parasitics, slack and corners; its
+  rtl, gatesim, placement, mutants, lvs, drc, grid, power, parasitics, slack and corners (the
+  last five failed only on their pending rows, written before the run and now removed); its
   timing meets setup and hold in both modes at SS, TT and FF (+60.9 ps setup at SS, +6.1 ps
   hold at FF). With the current bench the top's mutant check catches 29 of 30 and 19 of 20.
   The project's own checks pass on both final layouts: clock insertion and skew across the
