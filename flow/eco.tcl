@@ -94,7 +94,10 @@ proc split_detours {block limits_report} {
 # Only where something misses, and where the level asks for it. Every cell is noted before the repair, and
 # the wires of each net whose pins were added, moved or resized are taken
 # out, so that the router joins them again and leaves the rest as it is.
-if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0 || $limits > 0)} {
+# A level may ask for a setup margin here, in ps: the round then also runs,
+# and repairs setup, while the worst SS slack is under it.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" ? $::env(ECO_SETUP_MARGIN) : 0}]
+if {$::env(ECO_REPAIR) && ($setup < $setup_margin || $hold < 0 || $limits > 0)} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -104,8 +107,8 @@ if {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0 || $limits > 0)} {
   report_check_types -max_slew -violators > $build_dir/reports/${stage}_limits_before.rpt
   puts "detours: [split_detours $block $build_dir/reports/${stage}_limits_before.rpt] nets split"
   repair_design
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
   }
   repair_timing -hold -hold_margin 0
   detailed_placement

@@ -137,5 +137,10 @@ export ECO_REPAIR         = 1
 # with its detours split in run 015. A second round on their routed wires
 # left none (run 015).
 ECO_ROUNDS                = 2
+# With every port buffer held through the repairs, the routed top came to
+# +1.6 ps setup at SS and the rounds left +1.5 ps (run 017). The rounds
+# repair setup up to this margin, in ps, so that the sign-off extraction's
+# differences do not take the slack below zero.
+export ECO_SETUP_MARGIN   = 20
 export ROUTE_OPEN_VIOLATIONS = 1
 export ROUTE_SEED         = 1

@@ -99,3 +99,45 @@ proc place_groups {} {
   }
   puts "west strip: $members cells up to x = [expr {$strip_east / double($dbu)}] um"
 }
+
+# PORT BUFFERS
+# Every port of the top keeps the buffer that buffer_ports gave it. Left
+# free, the setup repair removed the buffers of some inputs and hung their
+# loads on the port nets (axi1_arid[0] and axi1_arid[4] in run 015,
+# apb_pwdata[5] and axi1_arid[3] in a trial that kept them only at detailed
+# placement, where the clock tree stage's repair took them). Each repair at
+# this level therefore holds the port nets and the cells on them fixed, and
+# frees them again after it.
+if {[info commands repair_timing_free] eq ""} {
+  rename repair_timing repair_timing_free
+}
+proc repair_timing {args} {
+  set kept_nets {}
+  set kept_insts {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    lappend kept_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept_insts $inst
+      }
+    }
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
+  }
+  puts "port nets kept out of repair_timing: [llength $kept_nets] nets, [llength $kept_insts] cells"
+  catch {uplevel 1 [list repair_timing_free {*}$args]} result options
+  foreach net $kept_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $kept_insts {
+    $inst setDoNotTouch 0
+  }
+  return -options $options $result
+}
