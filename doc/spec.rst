@@ -667,8 +667,10 @@ Measured figures
 The figures below replace the planned values above. Each names the run that made it (runs/).
 The partition's come from its routed and extracted layout (run 003) and the sign-off timing run
 (run 005), confirmed by the whole sign-off run of its rebuilt layout (run 011) and by its
-passing sign-off run with the current bench. The top's come from its final layout with the
-flow's extraction and from its whole sign-off run (run 015).
+passing sign-off run with the current bench. The top's come from run 015's final layout with
+the flow's extraction and from the sign-off command's runs on it (runs 015 and 016). The flow
+now holds the top's port buffers through its repairs (run 017); that layout's figures from the
+flow's extraction are in its record, and no sign-off run has judged it yet.
 
 ========================================== ======================= ===================================
 figure                                     planned                 measured
@@ -691,10 +693,11 @@ partition setup and hold                   met                     +65.7 ps at S
 throughput, workload run                   115.0 GB/s              43.21 GB/s (testbench, workload,
                                                                    commit 278fe8e)
 top setup and hold at SS, FF               met                     +60.9 ps at SS, +6.1 ps at FF by
-                                                                   the sign-off command (run 015)
+                                                                   the sign-off command (runs 015
+                                                                   and 016)
 clk_mc insertion and skew across block     595 ps, 100 ps          487.8 ps, 93.3 ps (run 015)
 hold buffers, top                          under 10% of cell area  8.61% (run 015)
-top IR drop                                2%                      not ended in run 015
+top IR drop                                2%                      not judged yet (run 016)
 ========================================== ======================= ===================================
 
 RTL freeze

@@ -438,8 +438,8 @@ no. place and change                                        reason
 "Caught" means that the run named failed in the command's mutant model, built from the command's
 mutated netlist with Verilator and this bench as the command builds it and run with
 ``+signoff_mutant=N``, and passed in the same model without the mutant. Every run named also
-passes in the four-state simulator. The command's whole mutant check has not been run on this
-version of the bench.
+passes in the four-state simulator. The command's whole mutant check on this bench (commit
+300a9ec) catches all five and leaves only 19 and 93, in runs 015 and 016.
 
 * 93. The turn decides which port gets the last free slot of reorder-buffer bank 0
   when both ports want it in one cycle, and the change gives the first such turn after a reset

@@ -14,4 +14,5 @@ run,level,stage reached,WNS setup SS (ps),TNS (ps),worst hold (ps),overflow,DRC 
 013,ersatz_dmc,detailed routing trials,-444.8 (global routes) / -56.8 (global routes after repair),-240,-6.2 (FF; after repair),none after repair,584 after 8 passes; 129 then 0 in a second call,117675,memories on the M4 track grid; M6 pairs in the edge gaps; the layout tool's crosstalk repair off (100515 buffers with it); trials on the tree-stage database
 014,ersatz_dmc,GDS and whole sign-off run,+56.3,0,+4.5,none,0 router violations,116229,memories on clk_mc's own tree after the first pass clocked 9 from gated or pclk buffers; 3 slew violations left; own checks pass: clk_mc 487.8 ps and 93.3 ps; hold cells 8.60%; SLVT 8.13%; scan shift 73 chains
 015,ersatz_dmc,GDS and whole sign-off run,+55.1,0,+4.5,none,0 router violations,116232,detoured wires split in the repair round and a second round: 0 slew violations in the flow (3 in run 014); sign-off slack +60.9 setup (SS) +6.1 hold (FF); open: size; routing rule pass timed out; 2 ports without buffer; own checks pass
+016,ersatz_dmc,whole sign-off run (stopped in the constraint audit),+55.1,0,+4.5,none,0 router violations,116232,run 015's layout again at commit 21d9fb2: 18 checks pass; open size; routing (rule pass timed out); electrical (2 ports without buffer); stopped after 4 h 22 min at 1674 of 6429 ports of the func SS audit; the early run on the final DEF passes sdc; constrained and exceptions
 017,ersatz_dmc,GDS (flow only; no sign-off run),+38.5,0,+6.3,none,0 router violations,116369,port nets and their cells held dont_touch through every repair_timing of the top: 0 ports reach logic unbuffered (2 in run 015); repair rounds with a 20 ps setup margin (+1.5 ps without it); own checks pass with the flow's extraction: clk_mc 509.6 ps and 97.3 ps; hold cells 8.51%; SLVT 12.44%; scan shift 73 chains; flat +38.5/+4.9
