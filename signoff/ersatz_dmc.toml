@@ -1,6 +1,13 @@
 include = "signoff/ersatz_dmc.limits.toml"
 design = "designs/ersatz_dmc.json"
 
+# The command's time-outs (60 minutes a tool session, 30 minutes a strip of
+# the routing rule pass) are shorter than the top needs: its constraint
+# audit goes through 6,429 ports at about 50 a minute (run 016), and the rule
+# pass ran out of its 30 minutes on the top's second strip (runs 015, 016).
+# Four times every time-out.
+patience = 4
+
 [files]
 synth = "build/ersatz_dmc/synth/ersatz_dmc.v"
 def = "build/ersatz_dmc/final.def"
