@@ -111,7 +111,8 @@ on M5 at x 56.9 um, y 117.0 um). Three looks were taken beside the run:
   of net33612 and net64152, stand 18 nm apart in x and overlap by 1 nm in y
   at y 192.181 um. Whether that corner is legal was not settled.
 * A run of the routing check alone, from a copy of the configuration with
-  patience 12 (two hours a strip), passed its first strip in 3 minutes with
+  patience 12 (six hours a strip; the
+  command's time-out of 30 minutes a strip, times 12), passed its first strip in 3 minutes with
   the same 11 markers. Its second strip had not ended after 19 minutes and
   was stopped, to keep memory for the whole run.
 
@@ -157,5 +158,7 @@ ir, macros, clocks and levels come after the constraint audits in a whole
 run. They were started in a run of their own on the same layout
 (``--only ir,macros,clocks,levels``, its own folder, 14 cores) when the
 whole run was stopped. That run repeats the extraction and the six timing
-sessions before them; its results are under Results of the run of its own
-below, once it has ended.
+sessions before them. It was still in those sessions (func done, shift SS
+under way, about an hour after its start) when the machine that ran it was
+shut down; it wrote no report, so ir, macros, clocks and levels were not
+judged on run 015's layout. Run 018 judges them on run 017's layout.

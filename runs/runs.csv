@@ -16,3 +16,4 @@ run,level,stage reached,WNS setup SS (ps),TNS (ps),worst hold (ps),overflow,DRC 
 015,ersatz_dmc,GDS and whole sign-off run,+55.1,0,+4.5,none,0 router violations,116232,detoured wires split in the repair round and a second round: 0 slew violations in the flow (3 in run 014); sign-off slack +60.9 setup (SS) +6.1 hold (FF); open: size; routing rule pass timed out; 2 ports without buffer; own checks pass
 016,ersatz_dmc,whole sign-off run (stopped in the constraint audit),+55.1,0,+4.5,none,0 router violations,116232,run 015's layout again at commit 21d9fb2: 18 checks pass; open size; routing (rule pass timed out); electrical (2 ports without buffer); stopped after 4 h 22 min at 1674 of 6429 ports of the func SS audit; the early run on the final DEF passes sdc; constrained and exceptions
 017,ersatz_dmc,GDS (flow only; no sign-off run),+38.5,0,+6.3,none,0 router violations,116369,port nets and their cells held dont_touch through every repair_timing of the top: 0 ports reach logic unbuffered (2 in run 015); repair rounds with a 20 ps setup margin (+1.5 ps without it); own checks pass with the flow's extraction: clk_mc 509.6 ps and 97.3 ps; hold cells 8.51%; SLVT 12.44%; scan shift 73 chains; flat +38.5/+4.9
+018,ersatz_dmc,rebuilt; sign-off checks by groups (no whole run),+50.4 (sign-off),0,+6.2 (FF; sign-off),none,0 router violations (flow); rule pass ran out of time on its second strip,116369,both levels rebuilt from a clean build at commit adfc3b4; partition SIGNOFF PASS (27 checks; record 16 of 16); top: 20 checks pass by groups on run 017's layout (drc on 383 windows; lvs; slack; power); electrical items all pass with every port buffered (the check failed only on its stale pending row; removed); open: size; ir 4.12% against 2% in the channels between partitions; routing rule pass timed out on strip 2 (partition abstract with 1.36 million obstructions); clocks unjudged (reads the audits); sdc constrained exceptions pass in the early run only; own checks pass with the command's parasitics: clk_mc 515.0 ps and 94.1 ps; hold cells 8.51%; SLVT 12.44%; scan shift 73 chains; flat +49.8/+5.3
