@@ -666,11 +666,9 @@ Measured figures
 
 The figures below replace the planned values above. Each names the run that made it (runs/).
 The partition's come from its routed and extracted layout (run 003) and the sign-off timing run
-(run 005), confirmed by the whole sign-off run of its rebuilt layout (run 011) and by its
-passing sign-off run with the current bench. The top's come from run 015's final layout with
-the flow's extraction and from the sign-off command's runs on it (runs 015 and 016). The flow
-now holds the top's port buffers through its repairs (run 017); that layout's figures from the
-flow's extraction are in its record, and no sign-off run has judged it yet.
+(run 005), confirmed by the whole sign-off runs of its rebuilt layout (runs 011 and 018). The
+top's come from run 017's final layout, rebuilt in run 018, with the sign-off command's
+parasitics and the command's checks run by groups on it (run 018).
 
 ========================================== ======================= ===================================
 figure                                     planned                 measured
@@ -681,8 +679,8 @@ partition core                             107.03 x 71.28 um       114.9 x 76.7 
 partition utilization after routing        under 75%               72% (run 003)
 ``WRITE_QUEUE_DEPTH``                      24                      16
 top cells of its own                       18,000                  81,245 by the sign-off
-                                                                   command's count (run 015, RTL of
-                                                                   commit 278fe8e)
+                                                                   command's count (runs 015 and
+                                                                   018, RTL of commit 278fe8e)
 clk_mc insertion inside a partition        300 ps                  231 to 253 ps at SS (run 005)
 clk_mc skew inside a partition             25 ps                   27.9 ps (run 005)
 clk_dfi insertion and skew, partition      550 ps, 80 ps           234 to 242 ps, 11 ps (run 005)
@@ -692,12 +690,13 @@ partition setup and hold                   met                     +65.7 ps at S
                                                                    (run 005)
 throughput, workload run                   115.0 GB/s              43.21 GB/s (testbench, workload,
                                                                    commit 278fe8e)
-top setup and hold at SS, FF               met                     +60.9 ps at SS, +6.1 ps at FF by
-                                                                   the sign-off command (runs 015
-                                                                   and 016)
-clk_mc insertion and skew across block     595 ps, 100 ps          487.8 ps, 93.3 ps (run 015)
-hold buffers, top                          under 10% of cell area  8.61% (run 015)
-top IR drop                                2%                      not judged yet (run 016)
+top setup and hold at SS, FF               met                     +50.4 ps at SS, +6.2 ps at FF by
+                                                                   the sign-off command (run 018)
+clk_mc insertion and skew across block     595 ps, 100 ps          515.0 ps, 94.1 ps (run 018)
+hold buffers, top                          under 10% of cell area  8.51% (run 018)
+top IR drop                                2%                      4.12% on VDD, 4.10% on VSS, in
+                                                                   the channels between the
+                                                                   partitions (run 018)
 ========================================== ======================= ===================================
 
 RTL freeze

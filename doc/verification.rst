@@ -439,7 +439,7 @@ no. place and change                                        reason
 mutated netlist with Verilator and this bench as the command builds it and run with
 ``+signoff_mutant=N``, and passed in the same model without the mutant. Every run named also
 passes in the four-state simulator. The command's whole mutant check on this bench (commit
-300a9ec) catches all five and leaves only 19 and 93, in runs 015 and 016.
+300a9ec) catches all five and leaves only 19 and 93, in runs 015, 016 and 018.
 
 * 93. The turn decides which port gets the last free slot of reorder-buffer bank 0
   when both ports want it in one cycle, and the change gives the first such turn after a reset
