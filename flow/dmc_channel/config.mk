@@ -31,6 +31,12 @@ export CENTRE_PIN        = clk_mc
 export M6_BANDS          = 3
 export M6_BAND_SHARE     = 0.3333
 
+# ABSTRACT
+# The LEF blocks every layer below the signal pins whole, but for the number
+# of layers just under the pins named here, which keep their shapes.
+ABSTRACT_VARIABLES = ABSTRACT_OPEN_BELOW_PINS
+export ABSTRACT_OPEN_BELOW_PINS = 1
+
 # POWER GRID
 PDN_VARIABLES = PDN_M5_PITCH PDN_M6_PITCH M6_BANDS M6_BAND_SHARE
 export PDN_M5_PITCH = 5.4

@@ -2,6 +2,11 @@ export DESIGN_NAME    = ersatz_dmc
 export PARTITION_NAME = dmc_channel
 PARTITION_VIEWS       = $(BUILD)/$(PARTITION_NAME)/views
 
+# THREADS
+# The layout tool repeats a run exactly only at the same thread count. The
+# top's layout of run 019 was made with six.
+TOOL_THREADS = 6
+
 # SYNTHESIS
 # The partitions are hardened apart and stay black boxes here.
 export VERILOG_FILES        = $(sort $(wildcard rtl/common/*.v rtl/top/*.v rtl/channel/*.v))
@@ -110,8 +115,9 @@ export HOLD_MARGIN          = 5
 export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 
 # ROUTING
-# Signals on M2 to M7, over the partitions on M7 and on the third of the M6
-# tracks that each partition leaves free for the spine. The tool's repair
+# Signals on M2 to M7, over the partitions on M7, on the third of the M6
+# tracks that each partition leaves free for the spine, and on the M4 and M5
+# tracks that the partition leaves free; its abstract blocks M1 to M3 whole. The tool's repair
 # against crosstalk over hardened blocks is off (NOISE_CURES = 0): on global
 # routes it added 100,515 buffers, which the incremental route could not
 # carry (runs 012 and 013). Without it the whole repair on global routes

@@ -16,9 +16,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
 
-# M5 and M7 both run north-south, so M6 straps join them. These run only
-# across the memory band, where they cross no partition; elsewhere the M5
-# straps reach them along the west strip and the channels.
+# M5 and M7 both run north-south, so M6 straps join them: across the memory
+# band, where they cross no partition, and in the partitions' rows across the
+# west strip, the channels between the partitions and the east edge, where
+# they stop short of each partition and keep out of its spine bands. With
+# straps across the memory band alone, the channels' cells were fed along M5
+# over up to 40 um, and the static drop reached 4.12% of VDD in the south
+# channel at x 323 um (run 018).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band_bottom 0
@@ -41,8 +45,70 @@ foreach inst [$block getInsts] {
 }
 set core_bottom [[$block getCoreArea] yMin]
 set m6_pitch $::env(PDN_M6_PITCH)
-set m6_offset [expr {($band_bottom - $core_bottom) / double($dbu) + $::env(MACRO_ROW_HALO)}]
-set m6_count [expr {int((($band_top - $band_bottom) / double($dbu) - 2 * $::env(MACRO_ROW_HALO)) / $m6_pitch) + 1}]
+set halo $::env(MACRO_ROW_HALO)
+# The memory band's straps begin a halo above the south row; the same pitch
+# goes on down to a halo above the south row's bottom edge and up to a halo
+# below the north row's top edge, so that none falls in an edge gap.
+set m6_band_first [expr {($band_bottom - $core_bottom) / double($dbu) + $halo}]
+set m6_lowest [expr {($band_bottom_south - $core_bottom) / double($dbu) + $halo}]
+set m6_highest [expr {($band_top_north - $core_bottom) / double($dbu) - $halo - 0.672}]
+set m6_offset [expr {$m6_band_first - $m6_pitch * floor(($m6_band_first - $m6_lowest) / $m6_pitch)}]
+set m6_count [expr {int(($m6_highest - $m6_offset) / $m6_pitch) + 1}]
+
+# Keep-outs for the grid builder, removed again once the grid is built: each
+# partition with half a micron round it, and its spine bands across the die.
+# A spine band shows in the partition's view as a gap between its M6 supply
+# pins wider than the usual gap, by a fifth or more.
+set m6 [[ord::get_db_tech] findLayer M6]
+set die [$block getDieArea]
+set keep_outs {}
+set keep_margin [expr {round(0.5 * $dbu)}]
+set spine_bands 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PARTITION_NAME)} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend keep_outs [odb::dbObstruction_create $block $m6 \
+    [expr {[$box xMin] - $keep_margin}] [expr {[$box yMin] - $keep_margin}] \
+    [expr {[$box xMax] + $keep_margin}] [expr {[$box yMax] + $keep_margin}]]
+  set spans {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne $m6} {
+          continue
+        }
+        set low [odb::Point 0 [$geometry yMin]]
+        set high [odb::Point 0 [$geometry yMax]]
+        [$inst getTransform] apply $low
+        [$inst getTransform] apply $high
+        lappend spans [lsort -integer [list [$low getY] [$high getY]]]
+      }
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set gaps {}
+  set reach [lindex $spans 0 1]
+  foreach span [lrange $spans 1 end] {
+    if {[lindex $span 0] > $reach} {
+      lappend gaps [list $reach [lindex $span 0]]
+    }
+    set reach [expr {max($reach, [lindex $span 1])}]
+  }
+  if {[llength $gaps] < 2} {
+    error "no spine bands found in the M6 pins of [$inst getName]"
+  }
+  set widths [lsort -integer [lmap gap $gaps {expr {[lindex $gap 1] - [lindex $gap 0]}}]]
+  set usual [lindex $widths [expr {[llength $widths] / 2}]]
+  foreach gap $gaps {
+    if {[lindex $gap 1] - [lindex $gap 0] > 1.2 * $usual} {
+      lappend keep_outs [odb::dbObstruction_create $block $m6 [$die xMin] [lindex $gap 0] [$die xMax] [lindex $gap 1]]
+      incr spine_bands
+    }
+  }
+}
+puts "M6 keep-outs: [llength $keep_outs], of which $spine_bands spine bands"
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
   -offset [format %.3f $m6_offset] -number_of_straps $m6_count
 
@@ -88,6 +154,9 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+foreach keep_out $keep_outs {
+  odb::dbObstruction_destroy $keep_out
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage
