@@ -148,4 +148,8 @@ if {$corner eq "ss"} {
   }
   close $output
   puts "abstract: layers blocked whole below the pin level $pin_level: $whole; $rects obstruction rectangles"
+
+  # Each pin takes the obstructions of its own net's metal that touch it
+  # (flow/abstract_pins.py).
+  puts [exec python3 flow/abstract_pins.py $out_dir/$design.lef]
 }

@@ -102,7 +102,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/merge_gds.py $(BLOCK_GDS)
 # $(1): folder, $(2): database, $(3): parasitics or nothing
 define partition_views
 $(BUILD_DIR)/$(1).hash: FORCE $(2) $(3)
-	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) flow/abstract.tcl $(2) $(3) $(SDC_FILE),$(ABSTRACT_VARIABLES))
+	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) flow/abstract.tcl flow/abstract_pins.py $(2) $(3) $(SDC_FILE),$(ABSTRACT_VARIABLES))
 
 $(BUILD_DIR)/$(1)/$(DESIGN).lef: $(BUILD_DIR)/$(1).hash
 	@for corner in SS TT FF; do \

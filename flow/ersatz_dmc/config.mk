@@ -125,14 +125,18 @@ export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 # the memories on clk_mc's own tree one path of an AXI port's beat lanes
 # into its output register read -99.3 ps (TNS -131.5 ps) there, where the
 # run before it read -17.7 ps and the repair round on the routed design
-# ended at +9.1 ps (run 014). Detailed routing starts from -100 ps and from
-# -10 ps of hold at any corner, and that round takes the rest. Violations that the router leaves are listed as
-# open.
+# ended at +9.1 ps (run 014). Detailed routing starts from -120 ps and from
+# -10 ps of hold at any corner, and that round takes the rest. Violations
+# that the router leaves are listed as open.
 ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP ROUTE_LEAST_HOLD \
                   ROUTE_ITERATIONS ROUTE_CALLS ROUTE_SEED GROUTE_REPAIR ECO_REPAIR ROUTE_OPEN_VIOLATIONS \
                   NOISE_CURES
 export ROUTING_ADJUSTMENT = 0.2
-export ROUTE_LEAST_SETUP  = -100
+# The gate on setup stood at -100 ps until run 019, whose global route read
+# -110.2 ps on two endpoints and -34 ps or better on the rest; detailed
+# routing gained 53 to 86 ps over the global route's figure in runs 017 and
+# 019 (trials A and C).
+export ROUTE_LEAST_SETUP  = -120
 export ROUTE_LEAST_HOLD   = -10
 export ROUTE_ITERATIONS   = 64
 export ROUTE_CALLS        = 3

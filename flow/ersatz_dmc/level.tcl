@@ -37,14 +37,20 @@ proc read_corner_views {} {
 # constraints of the top give it no delay, since they hold it at 0. It gets
 # the scan inputs' budget, and nine clk_mc periods for setup, because it
 # switches only at the 100 MHz shift clock. Hold stays at the launch edge.
+# Like every other port's, its budget counts from the registers' mean clock
+# arrival. Counted from the clock's edge at the port, it asked each scan
+# enable pin for the whole insertion delay of its clock, about 400 ps at FF,
+# and the hold repairs gave it most of the top's 26,763 hold buffers (11.67%
+# of the top's cell area against 10%, run 019).
 # The same nine periods replace the bound between clk_mc and pclk on the
 # way to the pclk registers.
 rename read_built_constraints read_common_built_constraints
 proc read_built_constraints {} {
   read_common_built_constraints
   set period [get_property [get_clocks clk_mc] period]
-  set_input_delay -clock clk_mc -max [expr {0.5 * $period}] [get_ports scan_en]
-  set_input_delay -clock clk_mc -min 30 [get_ports scan_en]
+  set reference [at_mean_arrival clk_mc]
+  set_input_delay {*}$reference -max [expr {0.5 * $period}] [get_ports scan_en]
+  set_input_delay {*}$reference -min 30 [get_ports scan_en]
   set_multicycle_path 9 -setup -from [get_ports scan_en]
   set_multicycle_path 8 -hold -from [get_ports scan_en]
   set_max_delay [expr {9 * $period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
