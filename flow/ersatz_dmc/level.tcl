@@ -39,9 +39,10 @@ proc read_corner_views {} {
 # switches only at the 100 MHz shift clock. Hold stays at the launch edge.
 # Like every other port's, its budget counts from the registers' mean clock
 # arrival. Counted from the clock's edge at the port, it asked each scan
-# enable pin for the whole insertion delay of its clock, about 400 ps at FF,
-# and the hold repairs gave it most of the top's 26,763 hold buffers (11.67%
-# of the top's cell area against 10%, run 019).
+# enable pin for the whole insertion delay of its clock, about 400 ps at FF:
+# the top's hold cells came to 26,763 buffers, 11.67% of its cell area,
+# against 10% (run 019, trial C), and to 21,111, 9.33%, with the budget
+# counted from the mean arrival (run 019).
 # The same nine periods replace the bound between clk_mc and pclk on the
 # way to the pclk registers.
 rename read_built_constraints read_common_built_constraints
