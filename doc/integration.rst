@@ -116,6 +116,12 @@ pin order                      both             none                           `
 hold-buffer report             each level       none                           ``LEVEL.hold_cells.rpt``
 ============================== ================ ============================== ======================================
 
+The partition's abstract blocks M1 to M3 whole and gives M4 to M6 the shapes in use, so a router
+at the top may use the partition's free M4 and M5 tracks and the three M6 bands, but nothing
+below M4. The M6 bands carry no obstruction at all. Each signal pin on M5 also holds the stub of
+its own net that touches it, which the abstract writer would otherwise leave as an obstruction of
+no net beside the pin.
+
 The hold-buffer report lists the hold buffers and delay cells of each level with their share of
 the level's cell area. The SDC of a mode is the one that sign-off reads. The partition's Liberty
 leaves out any driving cell on its ports, so the top's own drivers are timed in their place.

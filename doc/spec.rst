@@ -639,7 +639,10 @@ Power
 The block has one supply, at 0.7 V in the typical corner where power and IR drop are analysed.
 The static drop limit of 3% per rail (21 mV) is split as 2% (14 mV) for the top and 1% (7 mV)
 for a partition, because the drops of the two levels add. The top's grid uses M7 to M9, is fed at
-feed points on its M9 straps, and joins the partitions' M6 straps over their area.
+feed points on its M9 straps, and joins the partitions' M6 straps over their area. The top's own
+rows get M5 straps, and M6 straps at 10.8 um across the memory band and, in the partitions' rows,
+across the west strip, the channels between the partitions and the east edge, clear of the
+partitions and of their spine bands (run 019).
 
 Loads at the top, until the workload runs measure them:
 
@@ -667,8 +670,8 @@ Measured figures
 The figures below replace the planned values above. Each names the run that made it (runs/).
 The partition's come from its routed and extracted layout (run 003) and the sign-off timing run
 (run 005), confirmed by the whole sign-off runs of its rebuilt layout (runs 011 and 018). The
-top's come from run 017's final layout, rebuilt in run 018, with the sign-off command's
-parasitics and the command's checks run by groups on it (run 018).
+top's come from run 019's final layout, with the sign-off command's parasitics and the
+command's checks run by groups on it (run 019).
 
 ========================================== ======================= ===================================
 figure                                     planned                 measured
@@ -690,13 +693,13 @@ partition setup and hold                   met                     +65.7 ps at S
                                                                    (run 005)
 throughput, workload run                   115.0 GB/s              43.21 GB/s (testbench, workload,
                                                                    commit 278fe8e)
-top setup and hold at SS, FF               met                     +50.4 ps at SS, +6.2 ps at FF by
-                                                                   the sign-off command (run 018)
-clk_mc insertion and skew across block     595 ps, 100 ps          515.0 ps, 94.1 ps (run 018)
-hold buffers, top                          under 10% of cell area  8.51% (run 018)
-top IR drop                                2%                      4.12% on VDD, 4.10% on VSS, in
-                                                                   the channels between the
-                                                                   partitions (run 018)
+top setup and hold at SS, FF               met                     +64.7 ps at SS, +7.0 ps at FF by
+                                                                   the sign-off command (run 019)
+clk_mc insertion and skew across block     595 ps, 100 ps          505.0 ps, 79.8 ps (run 019)
+hold buffers, top                          under 10% of cell area  9.33% (run 019)
+top IR drop                                2%                      2.39% on VDD, 2.41% on VSS, at
+                                                                   the byte enables' two register
+                                                                   files (run 019)
 ========================================== ======================= ===================================
 
 RTL freeze
