@@ -50,7 +50,7 @@ RTL freeze), with the partition's die of 115.992 x 77.760 um and the top's of 57
   which ran out of its time over the partitions in run 018, now goes through a strip in 10 to
   16 minutes with the lighter abstract, but had not ended when this was written: its first pass
   at a 17-um tile reports 305 markers over the die, and its second, at 21 um, found none of the
-  second strip's markers again; the command keeps only markers that recur (run 019).
+  markers of its first three strips again; the command keeps only markers that recur (run 019).
 - Open because of the sign-off command ('tool:' rows): the command audits the routed top's
   constraints on one thread at about 50 ports a minute, so with its 6,429 ports each mode's
   audit needs over two hours and a whole run of the top about 8.5 hours, longer than a session.
@@ -86,10 +86,9 @@ The test command, which CI runs:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
 partition's flow through global placement and scan stitching with its floorplan and scan
 checks, the equivalence of that netlist with the RTL, and the early constraint checks of both
-levels. It passed in about 25 minutes on 15 cores, in a fresh clone with an empty HOME, on
-commit eace2d7 (the bench last changed in commit 300a9ec). The later commits change the top's
-layout stages, the partition's abstract and the records, which CI does not run; it was not run
-again on them here.
+levels. It passed in 26 minutes on 15 cores (beside other runs), in a fresh clone with an empty
+HOME, on commit 52012b2; the later commits change records only. The bench last changed in
+commit 300a9ec.
 
 Other targets:
 
