@@ -236,16 +236,16 @@ of 120 minutes. Markers per strip:
 
   pass        strip:  0    1    2    3    4    5    6    7    all
   tile 17 um          0   34   46   53   44   89    9   30    305
-  tile 21 um          0   30   48   (running at 21:54; the third pass not begun)
+  tile 21 um          0   30   48   27   22   (to x 295.2 um at 22:19; the rest and the
+                                                third pass still running)
 
 The 305 of the first pass are end-of-line keep-outs (132), minimum widths
 (69), spacings (31), end-of-line spacings (23) and corner spacings (20), on
 M1 to M7, over the whole die; trial C's 1,331 end-of-line keep-outs at the
-partitions' pin edges are gone. The second pass found 30 markers in the
-second strip (x 59.0 to 126.9 um) and 48 in the third (x 126.9 to 187.9 um),
-none of them within 0.2 um of a marker that the first pass reported on the
-same layer there (34 and 46), so by the command's own rule of recurrence
-none of these is yet confirmed. The router's own check after its second call
+partitions' pin edges are gone. The second pass, whose strips are cut
+at other places, found 127 markers up to x 295.2 um, none of them within
+0.2 um of any marker of the first pass on the same layer, so by the
+command's own rule of recurrence none of these is yet confirmed. The router's own check after its second call
 reported no violation. The verdict waits for the rest of the second pass and
 the third.
 

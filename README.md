@@ -49,8 +49,8 @@ RTL freeze), with the partition's die of 115.992 x 77.760 um and the top's of 57
   SS (electrical). The workload run measures 43.21 GB/s against 115.0. The routing rule pass,
   which ran out of its time over the partitions in run 018, now goes through a strip in 10 to
   16 minutes with the lighter abstract, but had not ended when this was written: its first pass
-  at a 17-um tile reports 305 markers over the die, and its second, at 21 um, found none of the
-  markers of its first three strips again; the command keeps only markers that recur (run 019).
+  at a 17-um tile reports 305 markers over the die, and its second, at 21 um, found none of them
+  again up to x 295 um; the command keeps only markers that recur (run 019).
 - Open because of the sign-off command ('tool:' rows): the command audits the routed top's
   constraints on one thread at about 50 ports a minute, so with its 6,429 ports each mode's
   audit needs over two hours and a whole run of the top about 8.5 hours, longer than a session.
