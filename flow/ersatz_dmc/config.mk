@@ -126,8 +126,8 @@ export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 # into its output register read -99.3 ps (TNS -131.5 ps) there, where the
 # run before it read -17.7 ps and the repair round on the routed design
 # ended at +9.1 ps (run 014). Detailed routing starts from -120 ps and from
-# -10 ps of hold at any corner, and that round takes the rest. Violations
-# that the router leaves are listed as open.
+# -10 ps of hold at any corner, and that round takes the rest. The route,
+# repair and final checks stop on any violation that the router leaves.
 ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP ROUTE_LEAST_HOLD \
                   ROUTE_ITERATIONS ROUTE_CALLS ROUTE_SEED GROUTE_REPAIR ECO_REPAIR ROUTE_OPEN_VIOLATIONS \
                   NOISE_CURES
@@ -152,5 +152,5 @@ ECO_ROUNDS                = 2
 # repair setup up to this margin, in ps, so that the sign-off extraction's
 # differences do not take the slack below zero.
 export ECO_SETUP_MARGIN   = 20
-export ROUTE_OPEN_VIOLATIONS = 1
+export ROUTE_OPEN_VIOLATIONS = 0
 export ROUTE_SEED         = 1
