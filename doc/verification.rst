@@ -107,7 +107,8 @@ Every run ends by waiting until each write visit has reached the DRAM and compar
 that the run wrote with the DRAM model's contents.
 
 Timing rules follow the clk_mc copy of the registers. After an APB write, until 8 pclk and
-8 clk_mc cycles have passed, the smaller of the old and new value is used.
+8 clk_mc cycles have passed, the smaller of the old and new value is used. A STATUS read of 1
+ends that window at once, because the copy holds every value written before the read.
 
 Runs
 ----
@@ -164,8 +165,9 @@ outstanding.
        transactions, the first-cycle accesses, the read that the recovery holds returning the
        old bytes. Review findings 6, 7 and b.
    * - reset_apb
-     - raised timing values, random traffic, ``preset_n`` for 5 pclk cycles in mid-traffic,
-       a read of T_RCD in the first pclk cycle after the release
+     - the STATUS phase of status_reset in place of the power-on reset, raised timing values,
+       random traffic, ``preset_n`` for 5 pclk cycles in mid-traffic, a read of T_RCD in the
+       first pclk cycle after the release
      - reset values and STATUS 0 after the reset, the clk_mc copy keeping the raised values
        under traffic, the first access served with one wait state
    * - apb_update
@@ -234,6 +236,55 @@ outstanding.
      - the miss reaching the DRAM within 17 x AGE_CAP + max(T_WR + T_RP + T_RCD, T_WTR) + 12
        cycles of its AR, 349 at the reset values, the hit within T_WTR + 12 cycles of the
        write's B, and the hit's old bytes. Partition survivors 5, 19 and 20.
+   * - copy_bypass
+     - T_RCD 63, T_RP 63 and T_RAS 127, which keep full-line writes to a row behind another
+       open row of their bank queued for about 250 cycles. Port 0 writes lines B and C, and
+       port 1 reads three lines of an open row of another channel (ID 1), B (ID 2) in the next
+       cycle and C (ID 3) d cycles after B, for d of 20 to 90. Then four reads of an open row
+       and C alone, d cycles after the fourth, for d of 44 to 60
+     - C answered by a copy, its first ``rvalid`` at most 10 cycles after its AR or after the
+       last beat of a burst that went ahead of it, every byte, and port 1 still answering a
+       read after the sweep
+   * - status_reset
+     - both resets low from power-up, ``preset_n`` released while ``rst_mc_n`` stays low for
+       400 more cycles, then ``rst_mc_n`` released. STATUS read throughout and no register
+       written. The reset_apb run starts with the same phase
+     - STATUS 0 on every read while ``rst_mc_n`` is low, 1 from 8 pclk and 8 clk_mc cycles after
+       the release of ``rst_mc_n`` on, and never 0 again once it has read 1
+   * - queue_depth
+     - one full-line write to each idle channel, then a bank group's share of the write queue
+       and nine more full-line writes to bank group 1 of channel 3 under T_RCD 63, then ten
+       more reads to one bank of channel 6 than the read queue holds, from both ports
+     - a B and exactly one WR for every write, every read answered. Also run with both queues
+       at 32 entries (see Running)
+   * - age_cap
+     - in channel 6 with T_REFIPB 4095, port 0 reading the 32 lines of one row of bank 3 one AR a
+       cycle with 48 outstanding: at AGE_CAP 2 a read of another row of bank 3, at AGE_CAP 3
+       (WR_HIGH 16, WR_LOW 0) a full-line write to bank 9. Then at AGE_CAP 1 (WR_HIGH 2, WR_LOW
+       0) full-line writes from both ports to banks 0 to 7 and a read of bank 12
+     - the row miss answered within 17 x AGE_CAP + 32 x 4 + T_RTP + T_RP + T_RCD + 28 cycles plus
+       the RD-to-R allowance (287 at AGE_CAP 2), the write's WR within 17 x AGE_CAP + 32 x 4 +
+       T_RCD + T_RTW + 28 cycles of its B (234), the read in the drain within 17 x AGE_CAP + 32 x
+       4 + T_RCD + T_WTR + T_RFCPB + 12 cycles plus that allowance (367). Each waits at most
+       3,000 cycles
+   * - raised_values
+     - T_RFCPB 126 to 511 once the recovery's REFPB of bank 7 has issued in every channel, then a
+       read of bank 7 of each channel. T_RAS 38 to 127 while a read opens a row, and T_WR 31 to
+       127 after a lone write's WR, each followed by a read of another row of the bank. Then ten
+       timing values raised one after another under random traffic. STATUS is read until 1
+       before each read
+     - each ACT at least 511 cycles after its REFPB, each PRE at least 127 cycles after its ACT
+       or WR, and every DRAM rule with the new values from the STATUS read that shows them
+   * - least_values
+     - T_REFIPB 4095. FIXED bursts of 2 to 16 narrow beats with random W gaps to one line of a
+       closed bank at T_RCD 0, 1 and 2 (T_RAS 60), then a read of the line. A lone read of a
+       closed bank and row conflicts in two closed banks of one channel at T_RAS 0 to 3 (T_RP
+       63). Random narrow traffic to two rows of two banks with T_RCD, T_RP and T_RAS together at
+       0, 1 and 2
+     - WRs in beat order, the read's bytes, the lone RD within 29 cycles of its AR, the
+       competing RDs within 29 + 1 + T_RRD + T_RTP + T_RP + T_RCD + 12, none left closing and
+       opening its row for 1,000 cycles, every request answered within 3,000 cycles of the
+       traffic's end
 
 Allowances
 ----------
@@ -296,6 +347,10 @@ A few figures are the bench's own, because the contract does not give them:
   then left in the channel, so it drains at once (the specification, Scheduling, "Drain when no
   read is waiting"). Its WR must follow the RD within T_RTW and the 12 cycles of the read hit
   bound.
+* A read answered by a copy may wait for bursts of its port that go ahead of it on the R
+  channel, which Interfaces allows, since bursts of different IDs return in any order. The
+  copy_bypass run therefore counts its 10 cycles from the later of the read's AR and the last
+  beat of any burst of the port that ends before the read's first beat.
 * Behind a drain that does not end, or a read stream that does not pause, a request of the
   other direction goes only once it is past the cap, so its command comes more than
   16 x AGE_CAP cycles after its handshake. The refresh run's writes under the read stream hit an
@@ -313,7 +368,8 @@ Not checked
   alone bring no forced refresh.
 * Row-hit protection for queued writes inside a drain. The check covers queued reads, in phases
   with no writes.
-* The copy latency is checked only in copy_latency, with no other traffic.
+* The copy latency is checked only in copy_latency, with no other traffic, and in copy_bypass,
+  with the port's own reads ahead of the copy.
 * scan, ``test_mode`` and ``scan_out``, which the bench holds at zero.
 * The fetch bound, the copy timing on ``fwd_`` and the other partition ports, which the top's
   bench cannot see.
@@ -326,12 +382,32 @@ Not checked
 Results
 -------
 
-All twelve runs pass in Verilator and in the four-state simulator on this version of the bench.
+Apart from the STATUS phase that starts reset_apb, all twelve runs pass in Verilator and in the
+four-state simulator on this version of the bench. The runs below fail on the present RTL, in both simulators, and stay in as misses:
+
+============================ ==================================================================
+run                          first failure
+============================ ==================================================================
+copy_bypass                  d 46 behind B's copy: wrong bytes in B's second beat, and C's
+                             read accepted and never answered
+copy_bypass, ``+cases=2``    d 48 behind four DRAM reads: wrong bytes in the fourth read's
+                             second beat
+status_reset, reset_apb      STATUS reads 1 while ``rst_mc_n`` is low, from about 100 cycles
+                             after ``preset_n`` rises
+depth 32 queue_depth, smoke  the first full-line write gets no B
+============================ ==================================================================
 Verilator's CPU time on a shared machine moves by about 10% from one pass to the next. Run one
 after the other in the same minutes, the twelve runs took 31.9 s together against 35.3 s for
 the previous bench, and the workload run alone took 3.3 to 3.7 s against 3.0 s. The workload
 run measures 42.60 GB/s from the sign-off command's start of all ones and 43.63 GB/s in the
 four-state simulator.
+
+The age_cap, raised_values and least_values runs fail on the RTL of commit 26dd2de, in both
+simulators. In age_cap none of the three requests is served within 3,000 cycles. In
+raised_values every ACT of bank 7 comes 126 cycles after its REFPB, the PRE after the raised T_RAS
+108 cycles after its ACT, and the PRE after the raised T_WR 95 cycles after its WR. In
+least_values the WRs of a FIXED burst reach the DRAM out of beat order at T_RCD 0, 1 and 2, and a
+read at T_RAS 0 to 2, or at 3 with two banks competing, gets a PRE after each ACT and no RD.
 
 The read_priority cases were added later. On their own (``+test=read_priority``) they pass in
 both simulators, simulate 2,143 cycles and took 0.7 to 1.1 s of Verilator CPU time, and their
@@ -570,6 +646,15 @@ figures. A run passes when its last line is ``BENCH PASS``. The sign-off command
 runs together 40 s of CPU time, so a new run must stay short. tools/sim.mk holds the command
 lines.
 
+The queue depths are the macros ``DMC_WRITE_QUEUE_DEPTH`` and ``DMC_READ_QUEUE_DEPTH`` of
+rtl/common/dmc_sizes.vh, which the bench reads too. ``make bench-depth32`` builds the design
+and the bench with both at 32, the largest write-queue depth that the specification accepts,
+and runs smoke and queue_depth (``make bench-depth32-NAME`` runs one, with logs in
+build/bench/depth32/, and ``make bench-verilator-depth32`` runs both in Verilator). The
+directed cases of workload, refresh and counterexamples that place requests in given queue
+entries or fill a bank group's share are written for the depth of 16, so the depth-32 build
+does not run them.
+
 ``BENCH_ARGS`` adds plusargs to every run. Those other than ``+test``, for diagnosis:
 
 ========== ==============================================================================
@@ -577,8 +662,9 @@ plusarg    effect
 ========== ==============================================================================
 +seed=N    another random sequence
 +errors=N  stop after N errors (20 by default)
-+cases=M   counterexamples only: run the cases whose bits are set in the hex mask M, with
-           bit 0 for ``copy_races_release`` and bit 9 for ``copy_with_read_issue``
++cases=M   counterexamples: run the cases whose bits are set in the hex mask M, with bit 0
+           for ``copy_races_release`` and bit 9 for ``copy_with_read_issue``. copy_bypass:
+           bit 0 for the sweep behind B's copy, bit 1 for the sweep behind four DRAM reads
 +trace=N   print every command that channel N's DRAM model decodes
 ========== ==============================================================================
 
@@ -588,3 +674,7 @@ mk/bench.mk, after the RTL, and these plusargs::
   "+test=smoke", "+test=workload", "+test=reset_mc", "+test=reset_apb", "+test=apb_update",
   "+test=copy_latency", "+test=hazards", "+test=column_stream", "+test=bursts",
   "+test=refresh", "+test=write_latency", "+test=counterexamples"
+
+The command takes twelve runs at most, so copy_bypass, status_reset, queue_depth, age_cap,
+raised_values and least_values run only from make (and in CI). The reset_apb run starts with
+the STATUS phase of status_reset.

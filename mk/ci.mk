@@ -1,4 +1,5 @@
-# Continuous integration: the bench with coverage and mutants at both levels,
+# Continuous integration: the bench with coverage and mutants at both levels, the
+# bench's runs beyond the sign-off command's twelve,
 # the partition through global placement with its floorplan and scan checks,
 # equivalence of that netlist with the RTL, and the early constraint checks of
 # every level.
@@ -13,6 +14,7 @@ ci: ci-function ci-flow ci-early
 
 ci-function:
 	signoff run signoff/ersatz_dmc.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ersatz_dmc-function
+	$(MAKE) bench-more
 	signoff run signoff/dmc_channel.toml -j 8 --only lock,design --out $(SIGNOFF_CI)/dmc_channel-function
 
 ci-flow:

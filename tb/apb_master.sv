@@ -117,6 +117,7 @@ module apb_master (
       end else begin
         expected = config_mirror.apb_value[index];
       end
+      if (index == STATUS && current.read_data === 1 && !config_mirror.status_zero) config_mirror.on_status_one(cycle);
       if (check_value && current.read_data !== expected) begin
         report_error($sformatf("APB read of %h (%s) returned %h, expected %h", current.address,
                                index >= 0 ? REGISTER_NAME[index] : "unmapped", current.read_data, expected));

@@ -142,6 +142,14 @@ package dmc_bench_pkg;
       status_zero = 0;
     endfunction
 
+    // STATUS reads 1 only once the copy holds every value written before the read, so those have landed by now
+    function void on_status_one(longint now);
+      foreach (landing[index]) begin
+        if (landing[index].deadline > now) landing[index].deadline = now;
+      end
+      retire(now);
+    endfunction
+
     function void on_preset();
       foreach (apb_value[index]) apb_value[index] = REGISTER_RESET[index];
       status_known = 1;
@@ -351,6 +359,9 @@ package dmc_bench_pkg;
 
   line_data_t dram_memory [line_t];
   longint     last_wr_command = -1;       // cycle of the latest WR in any channel
+  longint     dram_last_act [8][16];      // cycle of the latest ACT, PRE or PREA, and REFPB of each bank
+  longint     dram_last_pre [8][16];
+  longint     dram_last_refresh [8][16];
   longint     dram_last_wr [line_t];
   longint     dram_last_rd [line_t];
   int         dram_rd_count [line_t];
@@ -476,6 +487,11 @@ package dmc_bench_pkg;
       agents[port].port = port;
     end
     for (int channel = 0; channel < 8; channel++) stats[channel] = new;
+    foreach (dram_last_act[channel, bank]) begin
+      dram_last_act[channel][bank] = -1;
+      dram_last_pre[channel][bank] = -1;
+      dram_last_refresh[channel][bank] = -1;
+    end
   endfunction
 
 endpackage

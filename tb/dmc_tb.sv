@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`include "dmc_sizes.vh"
 `define DMC_AXI(p) \
     .axi``p``_awid    (axi_awid[p]), \
     .axi``p``_awaddr  (axi_awaddr[p]), \
@@ -257,6 +258,12 @@ module dmc_tb;
       "write_latency": test_write_latency();
       "counterexamples": test_counterexamples();
       "read_priority": test_read_priority();
+      "copy_bypass":   test_copy_bypass();
+      "status_reset":  test_status_reset();
+      "queue_depth":   test_queue_depth();
+      "age_cap":       test_age_cap();
+      "raised_values": test_raised_values();
+      "least_values":  test_least_values();
       default:         report_error({"unknown test ", test_name});
     endcase
     finish_run();
@@ -1071,7 +1078,7 @@ module dmc_tb;
     profile.base = 40'h0_3400_0000;
     profile.lines = 512;
     set_agents(10, 90, 90, 0);
-    power_on_reset();
+    status_from_power_up();
     set_register(T_RCD, 24);
     set_register(T_RP, 20);
     set_register(T_RAS, 44);
@@ -2107,6 +2114,239 @@ module dmc_tb;
     settle();
   endtask
 
+  // COPY BYPASS
+  // Port 1 reads lines of an open row in one channel, then a queued full-line write's line C of another channel, so that
+  // C's copy reaches the return path while the bursts ahead of it are launched. The writes go to a row of a bank whose
+  // other row was opened just before, and T_RAS 127, T_RP 63 and T_RCD 63 keep them queued for about 250 cycles, so
+  // that C is answered by a copy at every distance of the sweep.
+
+  int copy_case;                          // picks each case's channels, banks and rows
+
+  // Returns 0 when C is never answered, since port 1 then answers nothing more
+  task automatic copy_bypass_case(int dram_reads, bit copy_ahead, int distance, output bit answered);
+    int       serial;
+    int       channel;
+    int       bank;
+    int       read_channel;
+    int       read_bank;
+    int       row;
+    string    name;
+    line_t    line_b;
+    line_t    line_c;
+    axi_burst openers[2];
+    axi_burst write_b;
+    axi_burst write_c;
+    axi_burst ahead[$];
+    axi_burst read_c;
+    longint   free_from;
+    longint   latency;
+    answered = 1;
+    serial = copy_case++;
+    channel = serial % 8;
+    bank = (serial / 8) % 16;
+    read_channel = (channel + 2) % 8;
+    read_bank = (bank + 8) % 16;
+    row = 18'h2800 + 2 * serial;
+    name = $sformatf("copy bypass behind %0d DRAM reads%s, d %0d", dram_reads, copy_ahead ? " and a copy" : "", distance);
+    line_b = line_at(channel, bank, row + 1, 0);
+    line_c = line_at(channel, bank, row + 1, 1);
+
+    // Open both rows; the writes then wait for T_RAS, T_RP and T_RCD
+    openers[0] = read_line(0, 20, line_at(channel, bank, row, 31));
+    openers[1] = read_line(0, 21, line_at(read_channel, read_bank, row, 0));
+    wait_cycles(12);
+    if (copy_ahead) write_b = write_line(0, 22, line_b);
+    write_c = write_line(0, 23, line_c);
+    if (copy_ahead) wait_write(write_b, 300);
+    wait_write(write_c, 300);
+    foreach (openers[index]) wait_read(openers[index], 400);
+    if (write_c.b_cycle < 0 || openers[0].done_cycle < 0 || openers[1].done_cycle < 0) begin
+      answered = 0;
+      return;
+    end
+
+    // Reads of the open row, B in the next cycle, and C d cycles after the last of them
+    for (int index = 0; index < dram_reads; index++) begin
+      ahead.push_back(read_line(1, 1, line_at(read_channel, read_bank, row, 1 + index)));
+    end
+    if (copy_ahead) ahead.push_back(read_line(1, 2, line_b));
+    while (ahead[$].handshake_cycle < 0 || cycle < ahead[$].handshake_cycle + distance - 2) @(posedge clk_mc);
+    read_c = read_line(1, 3, line_c);
+    wait_read(read_c, 400);
+    if (read_c.done_cycle < 0) begin
+      report_error($sformatf("%s: port 1 accepted the read of C (%s) in cycle %0d and returned no beat of it", name,
+                             line_text(line_c), read_c.handshake_cycle));
+      answered = 0;
+      return;
+    end
+    foreach (ahead[index]) wait_read(ahead[index], 400);
+    if (read_c.handshake_cycle - ahead[$].handshake_cycle != distance) begin
+      report_error($sformatf("%s: set-up: C's AR came %0d cycles after the AR before it", name,
+                             read_c.handshake_cycle - ahead[$].handshake_cycle));
+    end
+    if (dram_rd_count.exists(line_c) || (dram_last_wr.exists(line_c) && dram_last_wr[line_c] < read_c.handshake_cycle)) begin
+      report_error($sformatf("%s: set-up: C's write had left its queue, so the read was not answered by a copy", name));
+    end
+
+    // The copy latency holds from C's AR, or from the last beat of a burst that went ahead of it on the R channel
+    free_from = read_c.handshake_cycle;
+    foreach (ahead[index]) begin
+      if (ahead[index].done_cycle < read_c.first_r_cycle && ahead[index].done_cycle > free_from) free_from = ahead[index].done_cycle;
+    end
+    latency = read_c.first_r_cycle - 1 - free_from;
+    $display("%s: C's first beat %0d cycles after its AR, %0d after the R channel was free", name,
+             read_c.first_r_cycle - 1 - read_c.handshake_cycle, latency);
+    if (latency > 10) begin
+      report_error($sformatf("%s: C raised rvalid %0d cycles after its AR, %0d after the R channel was free (at most 10)", name,
+                             read_c.first_r_cycle - 1 - read_c.handshake_cycle, latency));
+    end
+  endtask
+
+  task automatic test_copy_bypass();
+    bit       answered = 1;
+    bit [1:0] chosen;
+    axi_burst probe;
+    cycle_limit = 30000;
+    power_on_reset();
+    set_register(T_RCD, 63);
+    set_register(T_RP, 63);
+    set_register(T_RAS, 127);
+    wait_landed();
+    if (!$value$plusargs("cases=%h", chosen)) chosen = '1;
+    for (int distance = 20; distance <= 90 && answered && chosen[0]; distance++) copy_bypass_case(3, 1, distance, answered);
+    for (int distance = 44; distance <= 60 && answered && chosen[1]; distance++) copy_bypass_case(4, 0, distance, answered);
+    if (!answered) return;
+    $display("copy bypass: %0d cases, every C answered", copy_case);
+
+    // Port 1 still answers
+    probe = read_line(1, 4, line_at(5, 3, 18'h27FF, 0));
+    wait_read(probe, 400);
+    drain_and_check();
+  endtask
+
+  // STATUS FROM POWER-UP
+  // Both resets are low from power-up, and preset_n is released while rst_mc_n stays low. No register is written.
+
+  task automatic status_read(output bit [31:0] value, output longint end_cycle);
+    apb_request request = new;
+    request.address = STATUS * 4;
+    apb.queue.push_back(request);
+    while (!request.done) @(posedge pclk);
+    value = request.read_data;
+    end_cycle = request.end_cycle;
+  endtask
+
+  task automatic test_status_reset();
+    cycle_limit = 3000;
+    status_from_power_up();
+  endtask
+
+  // Also the start of the reset_apb run, in place of its power-on reset
+  task automatic status_from_power_up();
+    bit [31:0] value;
+    longint    read_end;
+    longint    preset_release;
+    longint    deadline;
+    longint    first_one = -1;
+    int        reads;
+    wait_cycles(RESET_CYCLES);
+    @(negedge pclk);
+    preset_n = 1'b1;
+    apb_in_reset = 0;
+    preset_release = cycle;
+
+    // No copy can land while rst_mc_n is low
+    while (cycle < preset_release + 400) begin
+      status_read(value, read_end);
+      reads++;
+      if (value !== 0) begin
+        report_error($sformatf("STATUS read %0h in cycle %0d, %0d cycles after preset_n rose, while rst_mc_n is low (expected 0)",
+                               value, read_end, read_end - preset_release));
+      end
+    end
+    $display("status reset: %0d STATUS reads while rst_mc_n is low", reads);
+
+    // The reload after the release lands within 8 pclk and 8 clk_mc cycles, and nothing clears STATUS after that
+    @(negedge clk_mc);
+    rst_mc_n = 1'b1;
+    mc_in_reset = 0;
+    mc_release_cycle = cycle;
+    config_mirror.on_mc_release();
+    power_on = 0;
+    last_progress_cycle = cycle;
+    deadline = mc_release_cycle + config_mirror.landing_cycles();
+    while (cycle < deadline + 100) begin
+      status_read(value, read_end);
+      if (value === 1 && first_one < 0) first_one = read_end;
+      if (value !== 1 && first_one >= 0) begin
+        report_error($sformatf("STATUS read %0h in cycle %0d after reading 1 in cycle %0d", value, read_end, first_one));
+      end
+      if (value !== 1 && read_end >= deadline + 10) begin
+        report_error($sformatf("STATUS read %0h in cycle %0d, %0d cycles after rst_mc_n rose (1 expected from cycle %0d)", value,
+                               read_end, read_end - mc_release_cycle, deadline));
+      end
+    end
+    if (first_one >= 0) $display("status reset: STATUS first read 1 in cycle %0d, %0d cycles after rst_mc_n rose", first_one,
+                                 first_one - mc_release_cycle);
+  endtask
+
+  // QUEUE DEPTH
+  // Every write and read is answered at the queue depths that the build sets: one full-line write to each idle channel,
+  // a bank group's share of the write queue and nine more writes to bank group 1 of channel 3 while T_RCD 63 holds
+  // them, and ten more reads than the read queue holds to one bank of channel 6.
+
+  localparam int WRITE_SHARE = `DMC_WRITE_QUEUE_DEPTH / 4;
+
+  task automatic test_queue_depth();
+    axi_burst write;
+    axi_burst writes[$];
+    axi_burst reads[$];
+    line_t    line;
+    longint   written;
+    cycle_limit = 8000;
+    $display("write queue depth %0d, read queue depth %0d", `DMC_WRITE_QUEUE_DEPTH, `DMC_READ_QUEUE_DEPTH);
+    power_on_reset();
+
+    // One write per channel; the first waits out the recovery
+    for (int channel = 0; channel < 8; channel++) begin
+      line = line_at(channel, 9, 18'h3D00 + channel, channel);
+      write = write_line(channel % 2, channel, line);
+      wait_write(write, 600);
+      if (write.b_cycle < 0) return;
+      wait_line_written(line, 0, 600);
+      if (!dram_last_wr.exists(line)) return;
+    end
+    wait_written();
+    if (model.dram_writes != 8) report_error($sformatf("8 full-line writes gave %0d DRAM writes", model.dram_writes));
+
+    // More writes to one bank group than its share
+    set_register(T_RCD, 63);
+    wait_landed();
+    written = model.dram_writes;
+    for (int index = 0; index < WRITE_SHARE + 9; index++) begin
+      writes.push_back(write_line(index % 2, 8 + index % 8, line_at(3, 4 + index % 4, 18'h3D10, index / 4)));
+    end
+    foreach (writes[index]) begin
+      wait_write(writes[index], 1000);
+      if (writes[index].b_cycle < 0) return;
+    end
+    foreach (writes[index]) wait_line_written(writes[index].visits[0].line, 0, 1000);
+    wait_written();
+    if (model.dram_writes - written != writes.size()) begin
+      report_error($sformatf("%0d full-line writes to bank group 1 of channel 3 gave %0d DRAM writes", writes.size(),
+                             model.dram_writes - written));
+    end
+    set_register(T_RCD, REGISTER_RESET[T_RCD]);
+    wait_landed();
+
+    // More reads of one channel than its read queue holds
+    for (int index = 0; index < `DMC_READ_QUEUE_DEPTH + 10; index++) begin
+      reads.push_back(read_line(index % 2, 16 + index % 8, line_at(6, 2, 18'h3D20, index % 32)));
+    end
+    foreach (reads[index]) wait_read(reads[index], 1000);
+    drain_and_check();
+  endtask
+
   task automatic test_counterexamples();
     bit [9:0] chosen;
     cycle_limit = 48000;
@@ -2127,6 +2367,530 @@ module dmc_tb;
     drain_and_check();
     if (!$value$plusargs("cases=%h", chosen)) read_priority_cases();
     drain_and_check();
+  endtask
+
+
+  // SHARED STEPS FOR THE TIMING-VALUE RUNS
+
+  localparam int STARVE_LIMIT = 3000;
+
+  // RD to the last R beat: TRDDATA_EN, the two enable cycles, the PHY's largest delay of 8 clk_dfi cycles and the two
+  // data cycles, and 16 clk_mc cycles of bench margin for the capture, the reorder buffer and the R channel
+  function automatic int read_return_allowance();
+    return 2 * (config_mirror.in_force(TRDDATA_EN, cycle) + 2 + 8 + 2) + 16;
+  endfunction
+
+  // The first RD of a line after a cycle, or -1 once the limit has passed
+  task automatic wait_first_rd(line_t line, longint after, int limit, output longint issued);
+    while (!(dram_last_rd.exists(line) && dram_last_rd[line] > after) && cycle <= after + limit) @(posedge clk_mc);
+    issued = dram_last_rd.exists(line) && dram_last_rd[line] > after ? dram_last_rd[line] : -1;
+  endtask
+
+  task automatic wait_first_wr(line_t line, longint after, int limit, output longint issued);
+    while (!(dram_last_wr.exists(line) && dram_last_wr[line] > after) && cycle <= after + limit) @(posedge clk_mc);
+    issued = dram_last_wr.exists(line) && dram_last_wr[line] > after ? dram_last_wr[line] : -1;
+  endtask
+
+  // STATUS is read until it shows that the copy holds the latest values
+  task automatic wait_status(output longint landed);
+    apb_request request;
+    for (int poll = 0; poll < 16; poll++) begin
+      request = new;
+      request.address = STATUS * 4;
+      apb.queue.push_back(request);
+      while (!request.done) @(posedge pclk);
+      if (request.read_data == 1) begin
+        landed = request.end_cycle;
+        return;
+      end
+    end
+    landed = cycle;
+    report_error("STATUS still read 0 after 16 reads following a register write");
+  endtask
+
+  // AGE CAP AT SMALL VALUES
+  // Three cases in channel 6, each of which must be served within a bound that follows from AGE_CAP. Refreshes are
+  // held off with T_REFIPB 4095, so that only the drain case allows for a REFPB.
+  localparam int AGED_CHANNEL = 6;
+  localparam int AGED_ROW = 18'h2E0;
+
+  bit aged_stop;
+
+  // Port 0 reads the 32 lines of one row in turn, one AR a cycle, with up to 48 reads outstanding. The read queue
+  // stays full and every queued hit waits about 32 x 4 cycles, past a small cap.
+  task automatic row_read_stream(int bank, int row);
+    int column;
+    agents[0].read_limit = 48;
+    while (!aged_stop) begin
+      if (agents[0].ar_queue.size() < 2) begin
+        void'(read_line(0, column % 16, line_at(AGED_CHANNEL, bank, row, column)));
+        column = (column + 1) % 32;
+      end
+      @(posedge clk_mc);
+    end
+    agents[0].read_limit = 1000;
+  endtask
+
+  // Full-line writes at the port's full rate to four banks, which keeps the channel in a drain at WR_HIGH 2
+  task automatic bank_write_stream(int port, int first_bank);
+    int serial;
+    while (!aged_stop) begin
+      if (agents[port].aw_queue.size() < 2) begin
+        void'(write_line(port, port * 8 + serial % 8, line_at(AGED_CHANNEL, first_bank + serial % 4, AGED_ROW + 5,
+                                                             (serial / 4) % 32)));
+        serial++;
+      end
+      @(posedge clk_mc);
+    end
+  endtask
+
+  task automatic start_aged_traffic(int kind);
+    aged_stop = 0;
+    case (kind)
+      0: fork row_read_stream(3, AGED_ROW); join_none
+      default: fork bank_write_stream(0, 0); bank_write_stream(1, 4); join_none
+    endcase
+  endtask
+
+  task automatic stop_aged_traffic();
+    aged_stop = 1;
+    wait_idle(STARVE_LIMIT);
+  endtask
+
+  task automatic test_age_cap();
+    cycle_limit = 16000;
+    power_on_reset();
+    set_register(T_REFIPB, 4095);
+    wait_landed();
+    aged_miss_behind_hits();
+    aged_write_behind_reads();
+    aged_read_in_drain();
+    set_register(T_REFIPB, REGISTER_RESET[T_REFIPB]);
+    wait_landed();
+    drain_and_check();
+  endtask
+
+  // AGE_CAP 2. A read of another row of the bank that the stream holds open, sent at cycle 400 of the stream. It is
+  // aged at most 17 x AGE_CAP cycles after it enters, and the at most 32 older entries of the read queue, all aged,
+  // issue within 32 x 4 cycles; the two are added. Its PRE then waits T_RTP after the last RD, and T_RP and T_RCD
+  // follow. HIT_ALLOWANCE covers the intake, pick, DFI and phase, and 16 cycles cover a read-queue credit, since the
+  // queue is full when the read reaches the top. With the RD-to-R allowance the bound is 287 cycles at the reset
+  // values.
+  task automatic aged_miss_behind_hits();
+    axi_burst miss;
+    line_t    line;
+    longint   issued;
+    longint   bound;
+    longint   answered;
+    int       age_cap;
+    set_register(AGE_CAP, 2);
+    wait_landed();
+    age_cap = config_mirror.in_force(AGE_CAP, cycle);
+    bound = 17 * age_cap + 32 * 4 + config_mirror.in_force(T_RTP, cycle) + config_mirror.in_force(T_RP, cycle) +
+            config_mirror.in_force(T_RCD, cycle) + HIT_ALLOWANCE + 16 + read_return_allowance();
+    start_aged_traffic(0);
+    wait_cycles(400);
+    line = line_at(AGED_CHANNEL, 3, AGED_ROW + 1, 5);
+    miss = read_line(1, 60, line);
+    while (miss.handshake_cycle < 0) @(posedge clk_mc);
+    wait_first_rd(line, miss.handshake_cycle, STARVE_LIMIT, issued);
+    while (miss.done_cycle < 0 && cycle <= miss.handshake_cycle + STARVE_LIMIT) @(posedge clk_mc);
+    answered = miss.done_cycle < 0 ? -1 : miss.done_cycle - miss.handshake_cycle;
+    stop_aged_traffic();
+    $display("age cap %0d: row miss behind aged hits, RD %0d and last R beat %0d cycles after its AR (at most %0d)", age_cap,
+             issued < 0 ? -1 : issued - miss.handshake_cycle, answered, bound);
+    if (answered < 0) begin
+      report_error($sformatf("AGE_CAP %0d: a read of another row behind a stream of aged row hits in channel %0d bank 3 was not answered within %0d cycles of its AR",
+                             age_cap, AGED_CHANNEL, STARVE_LIMIT));
+    end else if (answered > bound) begin
+      report_error($sformatf("AGE_CAP %0d: a read of another row behind a stream of aged row hits was answered %0d cycles after its AR (at most %0d)",
+                             age_cap, answered, bound));
+    end
+  endtask
+
+  // AGE_CAP 3 with no drain due (WR_HIGH 16, WR_LOW 0). One full-line write to a closed bank under the read stream,
+  // sent at cycle 300 of it. Counted from its B, by which it has entered the channel: aged within 17 x AGE_CAP, the
+  // older aged reads gone within 32 x 4, then its ACT and T_RCD, the T_RTW after the last RD, the pick, DFI and phase
+  // cycles of HIT_ALLOWANCE and 16 cycles for its write-data fetch, whose bound is 12. That is 234 cycles.
+  task automatic aged_write_behind_reads();
+    axi_burst write;
+    line_t    line;
+    longint   issued;
+    longint   bound;
+    int       age_cap;
+    set_register(AGE_CAP, 3);
+    set_register(WR_LOW, 0);
+    set_register(WR_HIGH, 16);
+    wait_landed();
+    age_cap = config_mirror.in_force(AGE_CAP, cycle);
+    bound = 17 * age_cap + 32 * 4 + config_mirror.in_force(T_RCD, cycle) + config_mirror.in_force(T_RTW, cycle) +
+            HIT_ALLOWANCE + 16;
+    start_aged_traffic(0);
+    wait_cycles(300);
+    line = line_at(AGED_CHANNEL, 9, AGED_ROW + 3, 7);
+    write = write_line(1, 61, line);
+    wait_write(write, STARVE_LIMIT);
+    if (write.b_cycle >= 0) wait_first_wr(line, write.b_cycle, STARVE_LIMIT, issued);
+    else issued = -1;
+    stop_aged_traffic();
+    $display("age cap %0d: write behind a read stream, WR %0d cycles after its B (at most %0d)", age_cap,
+             issued < 0 ? -1 : issued - write.b_cycle, bound);
+    if (issued < 0) begin
+      report_error($sformatf("AGE_CAP %0d: no WR within %0d cycles for a write to channel %0d bank 9 behind a stream of reads",
+                             age_cap, STARVE_LIMIT, AGED_CHANNEL));
+    end else if (issued - write.b_cycle > bound) begin
+      report_error($sformatf("AGE_CAP %0d: a write behind a stream of reads reached the DRAM %0d cycles after its B (at most %0d)",
+                             age_cap, issued - write.b_cycle, bound));
+    end
+    set_register(WR_HIGH, REGISTER_RESET[WR_HIGH]);
+    set_register(WR_LOW, REGISTER_RESET[WR_LOW]);
+    wait_landed();
+  endtask
+
+  // AGE_CAP 1 in a drain that does not end (WR_HIGH 2, WR_LOW 0): port 0 writes banks 0 to 3 and port 1 banks 4 to 7.
+  // One read of closed bank 12, sent at cycle 300 of the drain. Aged within 17 x AGE_CAP, the at most 32 older aged
+  // writes gone within 32 x 4, then its ACT and T_RCD and the T_WTR after the last WR. A refresh placed in the drain
+  // may take the bank first and add T_RFCPB. With HIT_ALLOWANCE and the RD-to-R allowance the bound is 367 cycles.
+  task automatic aged_read_in_drain();
+    axi_burst read;
+    line_t    line;
+    longint   issued;
+    longint   bound;
+    longint   answered;
+    int       age_cap;
+    set_register(AGE_CAP, 1);
+    set_register(WR_LOW, 0);
+    set_register(WR_HIGH, 2);
+    wait_landed();
+    age_cap = config_mirror.in_force(AGE_CAP, cycle);
+    bound = 17 * age_cap + 32 * 4 + config_mirror.in_force(T_RCD, cycle) + config_mirror.in_force(T_WTR, cycle) +
+            config_mirror.in_force(T_RFCPB, cycle) + HIT_ALLOWANCE + read_return_allowance();
+    start_aged_traffic(1);
+    wait_cycles(300);
+    line = line_at(AGED_CHANNEL, 12, AGED_ROW + 6, 9);
+    read = read_line(1, 62, line);
+    while (read.handshake_cycle < 0) @(posedge clk_mc);
+    wait_first_rd(line, read.handshake_cycle, STARVE_LIMIT, issued);
+    while (read.done_cycle < 0 && cycle <= read.handshake_cycle + STARVE_LIMIT) @(posedge clk_mc);
+    answered = read.done_cycle < 0 ? -1 : read.done_cycle - read.handshake_cycle;
+    stop_aged_traffic();
+    $display("age cap %0d: read in a write drain, RD %0d and last R beat %0d cycles after its AR (at most %0d)", age_cap,
+             issued < 0 ? -1 : issued - read.handshake_cycle, answered, bound);
+    if (answered < 0) begin
+      report_error($sformatf("AGE_CAP %0d: a read of channel %0d bank 12 in a write drain was not answered within %0d cycles of its AR",
+                             age_cap, AGED_CHANNEL, STARVE_LIMIT));
+    end else if (answered > bound) begin
+      report_error($sformatf("AGE_CAP %0d: a read in a write drain was answered %0d cycles after its AR (at most %0d)", age_cap,
+                             answered, bound));
+    end
+    set_register(WR_HIGH, REGISTER_RESET[WR_HIGH]);
+    set_register(WR_LOW, REGISTER_RESET[WR_LOW]);
+    set_register(AGE_CAP, REGISTER_RESET[AGE_CAP]);
+    wait_landed();
+  endtask
+
+  // RAISED VALUES
+  // A pair of commands of one bank whose first command issues before a raised value lands and whose second issues
+  // after STATUS reads 1 must be the new value apart. The DRAM model holds every later command to the new value from
+  // that STATUS read on.
+
+  task automatic test_raised_values();
+    cycle_limit = 12000;
+    power_on_reset();
+    raised_refresh_interval();
+    raised_bank_interval(T_RAS, 127, 0, 2, 9);
+    raised_bank_interval(T_WR, 127, 1, 3, 10);
+    raised_under_traffic();
+    drain_and_check();
+  endtask
+
+  // The recovery's last REFPB goes to bank 7 of each channel. T_RFCPB is raised from 126 to 511 once every channel
+  // has issued it, and a read of bank 7 of each channel is sent once STATUS reads 1. Its ACT must follow that REFPB by
+  // 511 cycles.
+  task automatic raised_refresh_interval();
+    axi_burst reads[8];
+    longint   refreshed[8];
+    longint   written;
+    longint   landed;
+    longint   gap;
+    longint   shortest = 511;
+    string    early;
+    bit       recovering = 1;
+    while (recovering) begin
+      @(posedge clk_mc);
+      recovering = 0;
+      foreach (dram_phase[channel]) if (dram_phase[channel] != 4) recovering = 1;
+    end
+    foreach (refreshed[channel]) refreshed[channel] = dram_last_refresh[channel][7];
+    set_register(T_RFCPB, 511);
+    written = cycle;
+    wait_status(landed);
+    foreach (reads[channel]) reads[channel] = read_line(channel % 2, 20 + channel, line_at(channel, 7, 18'h1F0, channel));
+    foreach (reads[channel]) wait_read(reads[channel]);
+    foreach (reads[channel]) begin
+      gap = dram_last_act[channel][7] - refreshed[channel];
+      $display("raised T_RFCPB: channel %0d, recovery REFPB of bank 7 at cycle %0d, write done at %0d, STATUS 1 at %0d, ACT at %0d (%0d cycles)",
+               channel, refreshed[channel], written, landed, dram_last_act[channel][7], gap);
+      if (refreshed[channel] < 0 || dram_last_act[channel][7] < landed) begin
+        report_error($sformatf("set-up: channel %0d bank 7 has no REFPB (cycle %0d) or an ACT before STATUS read 1 (cycle %0d)",
+                               channel, refreshed[channel], dram_last_act[channel][7]));
+      end else if (gap < 511) begin
+        early = {early, $sformatf(" %0d", channel)};
+        shortest = gap < shortest ? gap : shortest;
+      end
+    end
+    if (early != "") begin
+      report_error($sformatf("ACT of bank 7 as little as %0d cycles after its REFPB in channels%s, though T_RFCPB 511 had landed by cycle %0d (STATUS 1)",
+                             shortest, early, landed));
+    end
+    set_register(T_RFCPB, REGISTER_RESET[T_RFCPB]);
+    wait_landed();
+  endtask
+
+  // T_RAS (ACT to PRE) or T_WR (WR to PRE) raised between the first command of a bank and its PRE. For T_RAS a read
+  // opens the row while the register write is under way; for T_WR a lone write is issued just before it starts. Once
+  // STATUS reads 1 a read of another row of the bank needs the PRE, which must follow the first command by the new
+  // value.
+  task automatic raised_bank_interval(int field, int value, bit write_first, int channel, int bank);
+    line_t    first_line;
+    line_t    second_line;
+    axi_burst first;
+    axi_burst second;
+    longint   earlier;
+    longint   written;
+    longint   landed;
+    longint   closed;
+    string    first_name;
+    first_name = write_first ? "WR" : "ACT";
+    first_line = line_at(channel, bank, 18'h1F2, 0);
+    second_line = line_at(channel, bank, 18'h1F3, 0);
+    if (write_first) begin
+      first = write_line(0, 30, first_line);
+      wait_write(first);
+    end else begin
+      first = read_line(0, 30, first_line);
+    end
+    set_register(field, value);
+    written = cycle;
+    if (write_first) wait_line_written(first_line, 0, 200);
+    else wait_read(first);
+    earlier = write_first ? (dram_last_wr.exists(first_line) ? dram_last_wr[first_line] : -1) : dram_last_act[channel][bank];
+    wait_status(landed);
+    second = read_line(1, 31, second_line);
+    wait_read(second);
+    closed = dram_last_pre[channel][bank];
+    $display("raised %s: %s at cycle %0d, write done at %0d, STATUS 1 at %0d, PRE at %0d (%0d cycles, at least %0d)",
+             REGISTER_NAME[field], first_name, earlier, written, landed, closed, closed - earlier, value);
+    if (earlier < 0 || earlier >= written || closed < landed) begin
+      report_error($sformatf("set-up: raised %s, the first command at cycle %0d is not before the write's end at %0d or the PRE at %0d not after STATUS read 1 at %0d",
+                             REGISTER_NAME[field], earlier, written, closed, landed));
+    end else if (closed - earlier < value) begin
+      report_error($sformatf("channel %0d: PRE of bank %0d at cycle %0d, %0d cycles after its %s at cycle %0d, though %s %0d had landed by cycle %0d (STATUS 1)",
+                             channel, bank, closed, closed - earlier, first_name, earlier, REGISTER_NAME[field],
+                             value, landed));
+    end
+    set_register(field, REGISTER_RESET[field]);
+    wait_landed();
+  endtask
+
+  // Every pair timer raised under random traffic, one write after another, and STATUS read until 1. The DRAM model
+  // holds each command to the smaller value until a copy has landed and to the new one after.
+  task automatic raised_under_traffic();
+    traffic_profile profile = new;
+    int             fields[10] = '{T_RCD, T_RP, T_RAS, T_RRD, T_FAW, T_WR, T_RTP, T_WTR, T_RTW, T_RFCPB};
+    int unsigned    values[10] = '{40, 40, 100, 12, 60, 90, 25, 40, 40, 300};
+    longint         landed;
+    profile.base = 40'h0_3C00_0000;
+    profile.lines = 512;
+    stop_traffic = 0;
+    fork
+      run_traffic(0, profile, 100000);
+      run_traffic(1, profile, 100000);
+    join_none
+    wait_cycles(400);
+    foreach (fields[index]) set_register(fields[index], values[index]);
+    wait_status(landed);
+    wait_cycles(1000);
+    stop_traffic = 1;
+    wait_idle(STARVE_LIMIT);
+    foreach (fields[index]) set_register(fields[index], REGISTER_RESET[fields[index]]);
+    wait_landed();
+  endtask
+
+  // LEAST VALUES
+  // T_RCD, T_RP and T_RAS at 0, 1 and 2, the smallest values that the registers take. Narrow writes and lone reads
+  // use banks that no command has opened, so each starts with an ACT.
+
+  task automatic test_least_values();
+    cycle_limit = 30000;
+    power_on_reset();
+    set_register(T_REFIPB, 4095);
+    wait_landed();
+    fixed_beats_in_order();
+    small_ras_reads();
+    least_traffic();
+    set_register(T_REFIPB, REGISTER_RESET[T_REFIPB]);
+    wait_landed();
+    drain_and_check();
+  endtask
+
+  // FIXED bursts of 2 to 16 narrow beats to one line of a closed bank, each beat a visit of its own, with random gaps
+  // between the W beats, at T_RCD 0, 1 and 2 and T_RAS 60. The reference model requires the WRs in beat order, and a
+  // read of the line after the B must return the last beat's bytes. Each burst takes a bank of its own in banks 0 to 11.
+  task automatic fixed_beats_in_order();
+    int       rcd_values[3] = '{0, 1, 2};
+    axi_burst writes[2];
+    axi_burst reads[2];
+    line_t    line;
+    int       slot;
+    set_register(T_RAS, 60);
+    set_agents(40, 100, 100, 0);
+    foreach (rcd_values[step]) begin
+      set_register(T_RCD, rcd_values[step]);
+      wait_landed();
+      for (int beats = 2; beats <= 16; beats++) begin
+        foreach (writes[port]) begin
+          line = line_at(slot % 8, slot / 8, 18'h1E0, random_below(32));
+          slot++;
+          writes[port] = new_burst(port, 1, 40 + port, address_of_line(line) + random_below(64), beats - 1, random_below(5),
+                                   BURST_FIXED);
+          fill_write(writes[port], 0);
+          send(writes[port]);
+        end
+        foreach (writes[port]) wait_write(writes[port]);
+        foreach (reads[port]) reads[port] = read_line(1 - port, 42 + port, writes[port].visits[0].line);
+        foreach (reads[port]) wait_read(reads[port], STARVE_LIMIT);
+      end
+    end
+    set_agents(0, 100, 100, 0);
+    set_register(T_RCD, REGISTER_RESET[T_RCD]);
+    set_register(T_RAS, REGISTER_RESET[T_RAS]);
+    wait_landed();
+  endtask
+
+  // T_RAS 0 to 3 with T_RP 63: one read of a closed bank on an idle channel (channel 5), then row conflicts in two
+  // closed banks of one channel at once (channels 6 and 7), two rows of each. The lone read's RD is due within
+  // MISS_ALLOWANCE of its AR. The competing reads' are due within that, a cycle for the later ARs, T_RRD, the
+  // T_RTP, T_RP and T_RCD of the second row and three more column slots. A read that closes and opens its row for
+  // 1,000 cycles, some 15 rounds at T_RP 63, is taken as never answered.
+  localparam int SMALL_RAS_LIMIT = 1000;
+
+  task automatic small_ras_reads();
+    int       ras_values[4] = '{0, 1, 2, 3};
+    axi_burst reads[$];
+    line_t    line;
+    longint   issued;
+    int       bound;
+    int       activates;
+    set_register(T_RP, 63);
+    foreach (ras_values[step]) begin
+      set_register(T_RAS, ras_values[step]);
+      wait_landed();
+
+      // Lone read
+      line = line_at(5, 12 + step, 18'h1E4, 3);
+      activates = stats[5].activates;
+      reads.delete();
+      reads.push_back(read_line(0, 50, line));
+      while (reads[0].handshake_cycle < 0) @(posedge clk_mc);
+      wait_first_rd(line, reads[0].handshake_cycle, SMALL_RAS_LIMIT, issued);
+      $display("T_RAS %0d, T_RP 63: lone read of a closed bank, RD %0d cycles after its AR, %0d ACT", ras_values[step],
+               issued < 0 ? -1 : issued - reads[0].handshake_cycle, stats[5].activates - activates);
+      if (issued < 0) begin
+        report_error($sformatf("T_RAS %0d, T_RP 63: a read of closed bank %0d on idle channel 5 reached no RD within %0d cycles of its AR (%0d ACT meanwhile)",
+                               ras_values[step], 12 + step, SMALL_RAS_LIMIT, stats[5].activates - activates));
+      end else if (issued - reads[0].handshake_cycle > MISS_ALLOWANCE) begin
+        report_error($sformatf("T_RAS %0d, T_RP 63: a read of a closed bank on an idle channel reached the DRAM %0d cycles after its AR (at most %0d)",
+                               ras_values[step], issued - reads[0].handshake_cycle, MISS_ALLOWANCE));
+      end
+      release_small_ras(reads);
+
+      // Two banks competing
+      bound = MISS_ALLOWANCE + 1 + config_mirror.in_force(T_RRD, cycle) + config_mirror.in_force(T_RTP, cycle) +
+              config_mirror.in_force(T_RP, cycle) + config_mirror.in_force(T_RCD, cycle) + 3 * 4;
+      activates = stats[6 + step / 2].activates;
+      reads.delete();
+      for (int index = 0; index < 4; index++) begin
+        line = line_at(6 + step / 2, 12 + 2 * (step % 2) + index % 2, 18'h1E5 + index / 2, index);
+        reads.push_back(read_line(index / 2, 52 + index, line));
+      end
+      while (reads[1].handshake_cycle < 0 || reads[3].handshake_cycle < 0) @(posedge clk_mc);
+      foreach (reads[index]) begin
+        wait_first_rd(reads[index].reads[0].line, reads[index].handshake_cycle, SMALL_RAS_LIMIT, issued);
+        if (issued < 0) begin
+          report_error($sformatf("T_RAS %0d, T_RP 63: read %0d of two banks competing in channel %0d reached no RD within %0d cycles of its AR (%0d ACT meanwhile)",
+                                 ras_values[step], index, 6 + step / 2, SMALL_RAS_LIMIT, stats[6 + step / 2].activates - activates));
+          break;
+        end else if (issued - reads[index].handshake_cycle > bound) begin
+          report_error($sformatf("T_RAS %0d, T_RP 63: read %0d of two banks competing reached the DRAM %0d cycles after its AR (at most %0d)",
+                                 ras_values[step], index, issued - reads[index].handshake_cycle, bound));
+        end
+      end
+      $display("T_RAS %0d, T_RP 63: two banks competing, %0d ACT for 4 reads", ras_values[step],
+               stats[6 + step / 2].activates - activates);
+      release_small_ras(reads);
+    end
+    set_register(T_RAS, REGISTER_RESET[T_RAS]);
+    set_register(T_RP, REGISTER_RESET[T_RP]);
+    wait_landed();
+  endtask
+
+  // A read left waiting is released with the reset T_RAS, so that the cases after it still run
+  task automatic release_small_ras(axi_burst reads[$]);
+    int unsigned ras;
+    foreach (reads[index]) begin
+      if (reads[index].done_cycle < 0) begin
+        ras = config_mirror.in_force(T_RAS, cycle);
+        set_register(T_RAS, REGISTER_RESET[T_RAS]);
+        foreach (reads[other]) wait_read(reads[other], STARVE_LIMIT);
+        set_register(T_RAS, ras);
+        wait_landed();
+        return;
+      end
+    end
+  endtask
+
+  // T_RCD, T_RP and T_RAS together at 0, 1 and 2 under random narrow traffic to two rows of two banks in channels 0 and
+  // 1, so that row conflicts, hits behind misses and writes behind writes meet. Every request must be answered.
+  task automatic least_traffic();
+    for (int value = 0; value < 3; value++) begin
+      set_register(T_RCD, value);
+      set_register(T_RP, value);
+      set_register(T_RAS, value);
+      wait_landed();
+      fork
+        conflict_traffic(0, 1000);
+        conflict_traffic(1, 1000);
+      join
+      wait_idle(STARVE_LIMIT);
+      if (!agents[0].idle() || !agents[1].idle()) begin
+        report_error($sformatf("T_RCD, T_RP and T_RAS at %0d: requests still unanswered %0d cycles after the traffic", value,
+                               STARVE_LIMIT));
+        set_register(T_RCD, REGISTER_RESET[T_RCD]);
+        set_register(T_RP, REGISTER_RESET[T_RP]);
+        set_register(T_RAS, REGISTER_RESET[T_RAS]);
+        wait_idle(STARVE_LIMIT);
+      end
+      wait_written(STARVE_LIMIT);
+    end
+    set_register(T_RCD, REGISTER_RESET[T_RCD]);
+    set_register(T_RP, REGISTER_RESET[T_RP]);
+    set_register(T_RAS, REGISTER_RESET[T_RAS]);
+    wait_landed();
+  endtask
+
+  task automatic conflict_traffic(int port, int cycles);
+    longint stop = cycle + cycles;
+    line_t  line;
+    bit     write;
+    while (cycle < stop) begin
+      write = chance(50);
+      if ((write ? agents[port].aw_queue.size() : agents[port].ar_queue.size()) < 3) begin
+        line = line_at(random_below(2), 4 * random_below(2) + 1, 18'h1E8 + random_below(2), random_below(4));
+        send(random_burst(port, write, port * 16 + random_below(8), address_of_line(line), 1, 1, 4));
+      end
+      @(posedge clk_mc);
+    end
   endtask
 
 endmodule

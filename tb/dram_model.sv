@@ -299,6 +299,7 @@ module dram_model #(
     bank_open[bank] = 1;
     open_row[bank] = row;
     act_time[bank] = now;
+    dram_last_act[CHANNEL][bank] = now;
     column_since_act[bank] = 0;
   endtask
 
@@ -414,6 +415,7 @@ module dram_model #(
       close_bank(bank, now, what);
     end
     pre_time[bank] = now;
+    dram_last_pre[CHANNEL][bank] = now;
   endtask
 
   task automatic precharge_all(bit [24:0] word, longint now);
@@ -421,6 +423,7 @@ module dram_model #(
     for (int bank = 0; bank < 16; bank++) begin
       if (bank_open[bank]) close_bank(bank, now, $sformatf("PREA closing bank %0d", bank));
       pre_time[bank] = now;
+      dram_last_pre[CHANNEL][bank] = now;
     end
   endtask
 
@@ -432,6 +435,7 @@ module dram_model #(
     if (owed <= -8) fail($sformatf("%s at cycle %0d puts the refreshes more than eight ahead of their due times", what, now));
     activate_window(now, what);
     refresh_time[bank] = now;
+    dram_last_refresh[CHANNEL][bank] = now;
     stats[CHANNEL].refreshes++;
     if (phase == RUNNING) begin
       if (owed >= 8) stats[CHANNEL].forced_refreshes++;
