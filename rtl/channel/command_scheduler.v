@@ -310,6 +310,10 @@ module command_scheduler #(
   reg  [15:0] write_hits;
   reg  [15:0] aged_misses;                // per bank: an unblocked row miss past the age cap
   reg  [15:0] aged_hits;
+  reg  [15:0] senior_misses;              // per bank: the same, for the aged batch alone
+  reg  [15:0] senior_hits;
+  reg         senior_reads;
+  reg         senior_writes;
 
   // Only hits of the current direction hold a PRE back. A write hit outside a drain can wait
   // for the next drain, and a read miss behind it would then wait for the age cap.
@@ -383,12 +387,29 @@ module command_scheduler #(
   // its row. Younger hits would otherwise keep restarting T_RTP or T_WR, and the miss would never
   // get its PRE. A hit past the cap goes first instead: it lifts the block and holds the aged
   // miss's PRE, so two aged entries of one bank cannot close each other's rows in turn.
-  wire [15:0] aged_block      = aged_misses & ~aged_hits;
+  // Entries past the cap would keep doing so as long as new ones age, so the entries aged when a
+  // batch forms take precedence until all of them have issued, and no entry joins the batch
+  // later. Only hits of the batch lift the block of a batch miss or hold its PRE, and while the
+  // batch holds entries of one direction the other direction's column commands come from the
+  // batch alone, which leaves T_RTW or T_WTR to run out.
+  wire [15:0] aged_block      = (aged_misses & ~aged_hits) | (senior_misses & ~senior_hits);
   wire [15:0] read_column_ok  = read_ready & ~block_column & ~aged_block;
   wire [15:0] write_column_ok = write_ready & ~block_column & ~aged_block;
   wire [15:0] act_ok          = act_ready & ~block_act;
   wire [15:0] miss_ok         = act_ok | (pre_ready & ~hit_pending);
   wire [15:0] miss_aged_ok    = act_ok | (pre_ready & ~aged_hits);
+  wire [15:0] miss_senior_ok  = act_ok | (pre_ready & ~senior_hits);
+
+  reg  [ENTRIES-1:0] batch;
+  wire [ENTRIES-1:0] senior_all = aged_all & batch;
+  wire               batch_done = ~|(batch & valid_all);
+
+  always @(posedge clk) begin
+    if (!local_reset_n)
+      batch <= {ENTRIES{1'b0}};
+    else
+      batch <= valid_all & aged_all & (batch | {ENTRIES{batch_done}});
+  end
 
   wire [ENTRIES-1:0]    ready;
   wire [ENTRIES-1:0]    eligible;
@@ -404,15 +425,18 @@ module command_scheduler #(
       wire        column_ok;
 
       if (entry < READS) begin : g_read
-        assign column_ok = |(onehot & read_column_ok);
+        assign column_ok = |(onehot & read_column_ok) & (batch[entry] | ~senior_writes);
       end else begin : g_write
-        assign column_ok = |(onehot & write_column_ok);
+        assign column_ok = |(onehot & write_column_ok) & (batch[entry] | ~senior_reads);
       end
 
-      wire miss_plain = |(onehot & miss_ok);
-      wire miss_aged  = |(onehot & miss_aged_ok);
+      wire miss_plain   = |(onehot & miss_ok);
+      wire miss_aged    = |(onehot & miss_aged_ok);
+      wire miss_senior  = |(onehot & miss_senior_ok);
       wire bank_is_open = |(onehot & bank_open);
-      wire next_ok    = hit_all[entry] ? column_ok : (aged_all[entry] ? miss_aged : miss_plain);
+      wire next_ok      = hit_all[entry] ? column_ok :
+                          ~aged_all[entry] ? miss_plain :
+                          batch[entry] ? miss_senior : miss_aged;
 
       assign ready[entry]    = valid_all[entry] & ~blocked_all[entry] & next_ok;
       assign eligible[entry] = favour_all[entry] | aged_all[entry];
@@ -430,6 +454,7 @@ module command_scheduler #(
   // row. The flags are built from registered bits and so lag the queues by one cycle.
   wire [ENTRIES-1:0] pending_hits = valid_all & ~blocked_all & eligible & hit_all;
   wire [ENTRIES-1:0] aged_ready   = valid_all & ~blocked_all & aged_all;
+  wire [ENTRIES-1:0] senior_ready = valid_all & ~blocked_all & senior_all;
 
   generate
     for (bank = 0; bank < 16; bank = bank + 1) begin : g_pending
@@ -439,15 +464,29 @@ module command_scheduler #(
           write_hits[bank] <= 1'b0;
           aged_misses[bank] <= 1'b0;
           aged_hits[bank] <= 1'b0;
+          senior_misses[bank] <= 1'b0;
+          senior_hits[bank] <= 1'b0;
         end else begin
           read_hits[bank] <= |(pending_hits[READS-1:0] & members[bank * ENTRIES +: READS]);
           write_hits[bank] <= |(pending_hits[ENTRIES-1:READS] & members[bank * ENTRIES + READS +: WRITES]);
           aged_misses[bank] <= |(aged_ready & ~hit_all & members[bank * ENTRIES +: ENTRIES]);
           aged_hits[bank] <= |(aged_ready & hit_all & members[bank * ENTRIES +: ENTRIES]);
+          senior_misses[bank] <= |(senior_ready & ~hit_all & members[bank * ENTRIES +: ENTRIES]);
+          senior_hits[bank] <= |(senior_ready & hit_all & members[bank * ENTRIES +: ENTRIES]);
         end
       end
     end
   endgenerate
+
+  always @(posedge clk) begin
+    if (!local_reset_n) begin
+      senior_reads <= 1'b0;
+      senior_writes <= 1'b0;
+    end else begin
+      senior_reads <= |senior_ready[READS-1:0];
+      senior_writes <= |senior_ready[ENTRIES-1:READS];
+    end
+  end
 
   // PICK
   // Column commands to open rows go before the rest, and the oldest of them goes (the pick rule
