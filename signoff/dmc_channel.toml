@@ -62,8 +62,9 @@ reason = "chains are swapped in after the floorplan and stitched by location aft
 [[crossing]]
 scheme = "reset"
 from = ["rst_mc_n"]
+to = ["u_clkdiv.u_mc_sync.stage_1", "u_clkdiv.u_mc_sync.stage_2"]
 modes = ["func"]
-reason = "the clk_mc reset asserts asynchronously and releases through sync_reset"
+reason = "the clk_mc reset asserts asynchronously and releases through sync_reset, whose output is registered again before it gates any register"
 
 # LOCKUP LATCHES
 [[allow]]

@@ -7,8 +7,8 @@ module clock_divider (
   output wire clk_core,                   // root of the channel's clk_mc tree
   output wire clk_dfi,
   output reg  dfi_phase,                  // 1 in the second clk_mc cycle of a clk_dfi cycle
-  output wire stop,                       // rst_mc_n seen: start no new work
-  output wire reset_n,                    // clk_mc reset, 96 cycles after stop
+  output reg  stop,                       // rst_mc_n seen: start no new work
+  output wire reset_n,                    // clk_mc reset, 96 cycles after the assertion
   output wire dfi_reset_n,                // clk_dfi reset, asserted asynchronously
   output wire dfi_clear_n                 // clk_dfi reset, for synchronous use
 );
@@ -41,10 +41,10 @@ module clock_divider (
   );
 
   // RESETS
-  // The assertion stops new work at once. Issued commands still need up to 82 cycles for their
-  // data, so the reset of the logic and the divider waits 96. The delay line is a module of its
-  // own, so that synthesis still flattens this one under the instance names that the
-  // constraints use.
+  // The assertion stops new work from the first edge after it. Issued commands still need up to
+  // 82 cycles for their data, so the reset of the logic and the divider waits 96. The delay line
+  // is a module of its own, so that synthesis still flattens this one under the instance names
+  // that the constraints use.
   reg dfi_hold_n;
 
   sync_reset u_mc_sync (
@@ -53,10 +53,16 @@ module clock_divider (
     .rst_out_n (running)
   );
 
-  assign stop = ~running;
+  // The synchronizer's output clears at any time in a cycle. Registered once more, stop
+  // changes only at an edge, so that every register that it gates sees one value in a cycle.
+  // The delay line counts one cycle less from it, which keeps the reset 96 cycles after the
+  // assertion.
+  always @(posedge clk_core) begin
+    stop <= ~running;
+  end
 
   quiesce_delay #(
-    .CYCLES (96)
+    .CYCLES (95)
   ) u_quiesce (
     .clk     (clk_core),
     .stop    (stop),
