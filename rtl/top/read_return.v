@@ -166,6 +166,7 @@ module read_return (
   reg [1:0]  entries_used;
   reg        entry_pointer;
   reg        launched_last;
+  reg        launched_before;          // a launch two cycles back
 
   wire [1:0] entries_free = 2'd2 - entries_used + {1'b0, entry_done};
 
@@ -188,7 +189,10 @@ module read_return (
     end
   end
 
-  assign can_bypass = state == IDLE && head_valid && entries_free != 2'd0 && !launched_last;
+  // A bypassed line reaches the return register a cycle sooner than a launched one, so a bypass
+  // one or two cycles after a launch would meet one of the launch's halves there
+  assign can_bypass = state == IDLE && head_valid && entries_free != 2'd0 && !launched_last
+                   && !launched_before;
 
   wire take_bypass = bypass_take && can_bypass;
 
@@ -219,11 +223,13 @@ module read_return (
       entries_used     <= 2'd0;
       entry_pointer    <= 1'b0;
       launched_last    <= 1'b0;
+      launched_before  <= 1'b0;
       burst_start      <= 1'b0;
     end else begin
-      launched_last <= launch;
-      previous_free <= burst_end || bypass_end;
-      burst_start   <= lookup;
+      launched_last   <= launch;
+      launched_before <= launched_last;
+      previous_free   <= burst_end || bypass_end;
+      burst_start     <= lookup;
 
       // A bypass takes its line entry in the lookup that follows it
       entries_used <= entries_used + {1'b0, launch || bypass_entered} - {1'b0, entry_done};
