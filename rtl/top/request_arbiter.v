@@ -66,8 +66,11 @@ module request_arbiter (
 `include "dmc_sizes.vh"
 
   localparam integer WRITE_QUEUE_SHARE = `DMC_WRITE_QUEUE_DEPTH / 4;
-  localparam [2:0]   WRITE_CREDITS     = WRITE_QUEUE_SHARE[2:0];
-  localparam [5:0] READ_CREDITS  = `DMC_READ_QUEUE_DEPTH;
+  localparam integer WRITE_BITS        = $clog2(WRITE_QUEUE_SHARE + 1);
+  localparam integer READ_BITS         = $clog2(`DMC_READ_QUEUE_DEPTH + 1);
+
+  localparam [WRITE_BITS-1:0] WRITE_CREDITS = WRITE_QUEUE_SHARE;
+  localparam [READ_BITS-1:0]  READ_CREDITS  = `DMC_READ_QUEUE_DEPTH;
 
   // SOURCES
 
@@ -82,14 +85,14 @@ module request_arbiter (
   // CREDITS
 
   // Each counter keeps registered flags of its level, so that a request looks up one bit
-  reg [5:0]  read_credit  [0:7];
-  reg [7:0]  read_open;               // a read credit is left
-  reg [2:0]  write_credit [0:31];     // index {channel, bank group}
-  reg [31:0] write_some;              // at least one write credit
-  reg [31:0] write_spare;             // at least two
-  reg [3:0]  copy_window  [0:7];      // reads sent in the last four cycles
-  reg [7:0]  read_return;
-  reg [31:0] write_return;
+  reg [READ_BITS-1:0]  read_credit  [0:7];
+  reg [7:0]            read_open;               // a read credit is left
+  reg [WRITE_BITS-1:0] write_credit [0:31];     // index {channel, bank group}
+  reg [31:0]           write_some;              // at least one write credit
+  reg [31:0]           write_spare;             // at least two
+  reg [3:0]            copy_window  [0:7];      // reads sent in the last four cycles
+  reg [7:0]            read_return;
+  reg [31:0]           write_return;
 
   wire [3:0] eligible;
   wire [3:0] grant;
@@ -124,18 +127,18 @@ module request_arbiter (
   // One read at most is granted to a channel in a cycle
   wire [7:0] read_taken = ({8{grant[1]}} & read_select_0) | ({8{grant[3]}} & read_select_1);
 
-  wire [5:0]  read_credit_next [0:7];
-  wire [7:0]  read_open_next;
-  wire [2:0]  write_credit_next [0:31];
-  wire [31:0] write_some_next;
-  wire [31:0] write_spare_next;
+  wire [READ_BITS-1:0]  read_credit_next [0:7];
+  wire [7:0]            read_open_next;
+  wire [WRITE_BITS-1:0] write_credit_next [0:31];
+  wire [31:0]           write_some_next;
+  wire [31:0]           write_spare_next;
 
   generate
     for (channel = 0; channel < 8; channel = channel + 1) begin : g_read_credit
-      wire [5:0] base = read_credit[channel] + {5'd0, read_return[channel]};
-      wire [5:0] less = base - 6'd1;
+      wire [READ_BITS-1:0] base = read_credit[channel] + {{(READ_BITS-1){1'b0}}, read_return[channel]};
+      wire [READ_BITS-1:0] less = base - 1'b1;
       assign read_credit_next[channel] = read_taken[channel] ? less : base;
-      assign read_open_next[channel]   = read_taken[channel] ? base > 6'd1 : base != 6'd0;
+      assign read_open_next[channel]   = read_taken[channel] ? base > 1 : base != 0;
     end
   endgenerate
 
@@ -144,18 +147,18 @@ module request_arbiter (
     for (queue = 0; queue < 32; queue = queue + 1) begin : g_write_credit
       wire take_0 = credit_take_0 && credit_index_0 == queue;
       wire take_1 = credit_take_1 && credit_index_1 == queue;
-      wire [3:0] base = {1'b0, write_credit[queue]} + {3'd0, write_return[queue]};
-      wire [3:0] less_one = base - 4'd1;
-      wire [3:0] less_two = base - 4'd2;
-      assign write_credit_next[queue] = take_0 && take_1 ? less_two[2:0]
-                                      : take_0 || take_1 ? less_one[2:0]
-                                      : base[2:0];
-      assign write_some_next[queue]   = take_0 && take_1 ? base > 4'd2
-                                      : take_0 || take_1 ? base > 4'd1
-                                      : base != 4'd0;
-      assign write_spare_next[queue]  = take_0 && take_1 ? base > 4'd3
-                                      : take_0 || take_1 ? base > 4'd2
-                                      : base > 4'd1;
+      wire [WRITE_BITS:0] base     = {1'b0, write_credit[queue]} + {{WRITE_BITS{1'b0}}, write_return[queue]};
+      wire [WRITE_BITS:0] less_one = base - 1'b1;
+      wire [WRITE_BITS:0] less_two = base - 2'd2;
+      assign write_credit_next[queue] = take_0 && take_1 ? less_two[WRITE_BITS-1:0]
+                                      : take_0 || take_1 ? less_one[WRITE_BITS-1:0]
+                                      : base[WRITE_BITS-1:0];
+      assign write_some_next[queue]   = take_0 && take_1 ? base > 2
+                                      : take_0 || take_1 ? base > 1
+                                      : base != 0;
+      assign write_spare_next[queue]  = take_0 && take_1 ? base > 3
+                                      : take_0 || take_1 ? base > 2
+                                      : base > 1;
     end
   endgenerate
 
@@ -168,8 +171,8 @@ module request_arbiter (
       write_return <= 32'd0;
       credit_turn  <= 1'b0;
       read_open    <= 8'hff;
-      write_some   <= {32{WRITE_CREDITS != 3'd0}};
-      write_spare  <= {32{WRITE_CREDITS > 3'd1}};
+      write_some   <= {32{WRITE_CREDITS != 0}};
+      write_spare  <= {32{WRITE_CREDITS > 1}};
       for (channel_index = 0; channel_index < 8; channel_index = channel_index + 1) begin
         read_credit[channel_index] <= READ_CREDITS;
         copy_window[channel_index] <= 4'd0;
