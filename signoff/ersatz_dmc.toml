@@ -82,8 +82,13 @@ reason = "each partition synchronizes rst_mc_n itself (sync_reset in dmc_channel
 [[crossing]]
 scheme = "reset"
 from = ["rst_mc_n", "preset_n"]
+to = ["u_regs.u_preset_sync.stage_1", "u_regs.u_preset_sync.stage_2",
+      "u_reset.u_sync.stage_1", "u_reset.u_sync.stage_2",
+      "u_reset.u_port_sync.stage_1", "u_reset.u_port_sync.stage_2",
+      "u_reset.u_request_sync.stage_1", "u_reset.u_request_sync.stage_2",
+      "u_reset.u_buffer_sync.stage_1", "u_reset.u_buffer_sync.stage_2"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through sync_reset"
+reason = "both resets assert asynchronously and release through sync_reset, whose outputs are registered again wherever they gate a load of registers without reset"
 
 # APB REGISTER COPY
 [[crossing]]

@@ -44,6 +44,17 @@ module apb_registers (
 
   wire preset = !preset_sync_n;
 
+  // The synchronizer output falls at the assertion itself, at any point of a cycle. The snapshot
+  // has no reset, so its load enable takes the reset from a register, and all of its bits see the
+  // assertion at the same edge. The registers with a reset keep the synchronizer output, so that
+  // the first access after the release still takes one wait state; a load that the assertion
+  // splits in them is reset at the next edge, before a send can read them.
+  reg preset_held;
+
+  always @(posedge pclk) begin
+    preset_held <= preset;
+  end
+
   // REGISTER FILE
 
   reg [5:0]  t_rcd;
@@ -73,6 +84,7 @@ module apb_registers (
   reg        pslverr_q;
   reg [31:0] prdata_q;
   reg        stale;
+  wire       copy_valid_seen;          // the clk_mc copy is valid, in pclk
 
   // Transfers complete in the second access cycle
   wire complete  = access && pready_q;
@@ -98,7 +110,7 @@ module apb_registers (
       5'd13:   read_value = {27'd0, wr_high};
       5'd14:   read_value = {27'd0, wr_low};
       5'd15:   read_value = {24'd0, age_cap};
-      5'd16:   read_value = {31'd0, !stale};
+      5'd16:   read_value = {31'd0, !stale && copy_valid_seen};
       default: read_value = 32'd0;
     endcase
   end
@@ -163,7 +175,6 @@ module apb_registers (
   reg          sent;
   reg [102:0]  snapshot;
   wire         acknowledge;
-  wire         copy_valid_seen;
   reg          request_seen;
 
   sync_bit u_acknowledge_sync (
@@ -181,7 +192,7 @@ module apb_registers (
   wire busy = acknowledge != request_toggle;
 
   // An invalid clk_mc copy asks for the set again, so it reloads after a clk_mc reset
-  wire send = (dirty || !copy_valid_seen) && !busy && !preset;
+  wire send = (dirty || !copy_valid_seen) && !busy && !preset_held;
 
   // A pclk reset alone leaves the clk_mc copy alone, so it sends nothing by itself
   always @(posedge pclk) begin
@@ -228,18 +239,21 @@ module apb_registers (
   // The snapshot is held from the toggle until the acknowledge returns, so it is stable here
   wire take = request_sync != request_seen;
 
+  // Every acknowledge, in reset too, follows a load of the copy, so the pclk side never counts a
+  // set as copied that was not. The copy is marked valid only by a take after the reset.
   always @(posedge clk_mc) begin
+    if (mc_reset || take) begin
+      request_seen <= request_sync;
+    end
     if (mc_reset) begin
-      request_seen <= request_sync;
-      cfg_valid    <= 1'b0;
+      cfg_valid <= 1'b0;
     end else if (take) begin
-      request_seen <= request_sync;
-      cfg_valid    <= 1'b1;
+      cfg_valid <= 1'b1;
     end
   end
 
   always @(posedge clk_mc) begin
-    if (take && !mc_reset) begin
+    if (take) begin
       copy <= snapshot;
     end
   end

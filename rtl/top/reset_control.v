@@ -2,9 +2,9 @@
 module reset_control (
   input  wire clk_mc,
   input  wire rst_mc_n,
-  output wire request_run,         // low from the assertion of rst_mc_n, for the request arbitration
-  output wire buffer_run,          // the same, for the buffer banks
-  output wire port_run,            // the same, only for the AXI ready and valid outputs
+  output reg  request_run,         // low from the first edge after rst_mc_n falls, for the request arbitration
+  output reg  buffer_run,          // the same, for the buffer banks
+  output wire port_run,            // low from the assertion, only for the AXI ready and valid outputs
   output reg  core_reset           // synchronous reset of the top's clk_mc logic
 );
 
@@ -27,17 +27,28 @@ module reset_control (
 
   // The requests and the buffer banks get synchronizers of their own as well. Each is placed
   // beside its logic, so the gating is not a net across the die on the grant paths.
+  wire request_sync_n;
+  wire buffer_sync_n;
+
   sync_reset u_request_sync (
     .clk      (clk_mc),
     .rst_in_n (rst_mc_n),
-    .rst_out_n(request_run)
+    .rst_out_n(request_sync_n)
   );
 
   sync_reset u_buffer_sync (
     .clk      (clk_mc),
     .rst_in_n (rst_mc_n),
-    .rst_out_n(buffer_run)
+    .rst_out_n(buffer_sync_n)
   );
+
+  // A synchronizer output falls at the assertion itself, at any point of a cycle. Grants and
+  // buffer operations load registers without reset on it, so each is registered once more and
+  // every load sees the assertion at the same edge.
+  always @(posedge clk_mc) begin
+    request_run <= request_sync_n;
+    buffer_run  <= buffer_sync_n;
+  end
 
   // QUIESCE DELAY
 
