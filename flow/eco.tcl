@@ -23,6 +23,15 @@ set hold [tcl::mathfunc::min {*}[lmap corner {ss tt ff} { worst_slack -min -corn
 set limits [sta::max_slew_violation_count]
 puts [format "[file tail [file rootname $input_spef]]: setup %.1f ps at SS, hold %.1f ps, %d slew violations" $setup $hold $limits]
 
+# A level may ask for a slew margin, in percent of each pin's limit, since
+# the sign-off extraction reads some slews a few ps above the flow's: the
+# round then also runs while the worst pin is within the margin, and the
+# repair keeps it.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" ? $::env(ECO_SLEW_MARGIN) : 0}]
+set slew_headroom [sta::max_slew_check_slack_limit]
+set near_slew [expr {$slew_margin > 0 && $slew_headroom < $slew_margin / 100.0}]
+puts [format "worst slew headroom %.1f%% of its limit, margin %s%%" [expr {100.0 * $slew_headroom}] $slew_margin]
+
 # DETOURS
 # A wire that the router leads round a memory or a block can be several
 # times as long as its pins lie apart, and then too slow for the slew limit
@@ -97,7 +106,7 @@ proc split_detours {block limits_report} {
 # A level may ask for a setup margin here, in ps: the round then also runs,
 # and repairs setup, while the worst SS slack is under it.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" ? $::env(ECO_SETUP_MARGIN) : 0}]
-if {$::env(ECO_REPAIR) && ($setup < $setup_margin || $hold < 0 || $limits > 0)} {
+if {$::env(ECO_REPAIR) && ($setup < $setup_margin || $hold < 0 || $limits > 0 || $near_slew)} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -106,7 +115,7 @@ if {$::env(ECO_REPAIR) && ($setup < $setup_margin || $hold < 0 || $limits > 0)} 
   global_route -start_incremental
   report_check_types -max_slew -violators > $build_dir/reports/${stage}_limits_before.rpt
   puts "detours: [split_detours $block $build_dir/reports/${stage}_limits_before.rpt] nets split"
-  repair_design
+  repair_design -slew_margin $slew_margin
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }

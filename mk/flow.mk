@@ -73,13 +73,13 @@ stage_script = $(or $(wildcard flow/$(DESIGN)/$(1).tcl),flow/$(1).tcl)
 $(eval $(call layout_stage,cts,$(call stage_script,cts),$(BUILD_DIR)/detail.odb,$(CTS_SETTINGS)))
 $(eval $(call layout_stage,groute,flow/global_route.tcl,$(BUILD_DIR)/cts.odb,$(ROUTE_SETTINGS)))
 $(eval $(call layout_stage,route,flow/detail_route.tcl,$(BUILD_DIR)/groute.odb,$(ROUTE_SETTINGS)))
-$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb,$(ROUTE_SETTINGS) DETOUR_BUFFER ECO_SETUP_MARGIN))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb,$(ROUTE_SETTINGS) DETOUR_BUFFER ECO_SETUP_MARGIN ECO_SLEW_MARGIN))
 $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb
 # A second repair round, where the level asks for it, mends what the wires
 # of the first round's new and moved cells brought (run 015). It is the eco
 # stage again, with its checks, saved under its own name.
 $(BUILD_DIR)/eco2.hash: FORCE $(BUILD_DIR)/eco.odb
-	$(call hash_stamp,$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) flow/eco.tcl $(BUILD_DIR)/eco.odb $(SDC_FILE) $(EXTRA_LEF),$(ROUTE_SETTINGS) DETOUR_BUFFER ECO_SETUP_MARGIN EXTRA_LEF)
+	$(call hash_stamp,$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) flow/eco.tcl $(BUILD_DIR)/eco.odb $(SDC_FILE) $(EXTRA_LEF),$(ROUTE_SETTINGS) DETOUR_BUFFER ECO_SETUP_MARGIN ECO_SLEW_MARGIN EXTRA_LEF)
 
 $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.hash
 	STAGE=eco SAVE_AS=eco2 STAGE_INPUT=$(BUILD_DIR)/eco.odb $(call LAYOUT,flow/eco.tcl,$(BUILD_DIR)/eco2.log) > /dev/null 2>&1 \

@@ -152,5 +152,9 @@ ECO_ROUNDS                = 2
 # repair setup up to this margin, in ps, so that the sign-off extraction's
 # differences do not take the slack below zero.
 export ECO_SETUP_MARGIN   = 20
+# The sign-off extraction read one pin at 323.8 ps against the 320-ps slew
+# limit at SS, and the flow's final report another at 322.3 ps, which the
+# second round had left (run 019). The rounds keep 3% below each limit.
+export ECO_SLEW_MARGIN    = 3
 export ROUTE_OPEN_VIOLATIONS = 0
 export ROUTE_SEED         = 1
