@@ -76,8 +76,10 @@ the north edge and 4 to 7 on the south edge, west to east. Each pin lies at the 
 partition's pin, and the pin order file of the hand-off gives every position.
 
 * ``TPHY_WRLAT`` and ``TRDDATA_EN`` are APB registers and must be set to the PHY's values before
-  traffic starts. The block accepts a ``TPHY_WRLAT`` from 8 clk_dfi cycles up. the specification lists
-  an open point on its top value.
+  traffic starts. They must not change while commands are in flight: ``dfi_rddata_en`` comes
+  from a history of issued RDs tapped at the current ``TRDDATA_EN``, so a change soon after a RD
+  drives a second enable pair for it. The block accepts a ``TPHY_WRLAT`` from 8 clk_dfi cycles
+  up, and the specification lists an open point on its top value.
 * ``dfiC_clk`` stops low while the partition is held in reset, and its first rising edge after
   the release is the first edge of the recovery. The PHY must tolerate the stopped clock.
 * No command from before a clk_mc reset reaches the PHY after it. The block drives the write data

@@ -34,9 +34,9 @@ AXI slave ports
 Both ports (``axi0_`` and ``axi1_``) are AXI4 slaves on clk_mc with 256-bit data, 40-bit
 addresses and 8-bit IDs. Each port has the signals below, named ``axi0_awid`` and so on.
 
-======= ===== ====== ======================================
-channel dir   signal width
-======= ===== ====== ======================================
+======= ===== =============================================================
+channel dir   signals and widths
+======= ===== =============================================================
 AW      in    awid 8, awaddr 40, awlen 8, awsize 3, awburst 2, awvalid 1
 AW      out   awready 1
 W       in    wdata 256, wstrb 32, wlast 1, wvalid 1
@@ -47,7 +47,7 @@ AR      in    arid 8, araddr 40, arlen 8, arsize 3, arburst 2, arvalid 1
 AR      out   arready 1
 R       out   rid 8, rdata 256, rresp 2, rlast 1, rvalid 1
 R       in    rready 1
-======= ===== ====== ======================================
+======= ===== =============================================================
 
 AxLOCK, AxCACHE, AxPROT, AxQOS and AxREGION are not ports. Exclusive access is not supported.
 BRESP and RRESP are always OKAY.
@@ -119,8 +119,11 @@ Reads
 
 * R data of one port is returned in AR order for each ID. Bursts of different IDs may return in
   any order, but the beats of one burst are never interleaved with another burst's beats.
-* Each port tracks at most 32 IDs with reads outstanding. An AR whose ID is not among them waits
-  (``arready`` low) while 32 are in use.
+* Each port's ID table holds 32 IDs with reads outstanding. An ID leaves the table when the
+  last of its bursts starts to return, before that burst's beats have left the port. An AR whose
+  ID is not in the table waits (``arready`` low) while the table is full. With ``rready`` held
+  low, a port can therefore have reads outstanding for up to 36 IDs: 32 in the table and four
+  whose last bursts are returning.
 * ``rlast`` marks the last beat of each burst. The bytes of a beat that its size and address
   do not select are zero.
 
@@ -129,7 +132,9 @@ Ordering and hazards
 
 The order of requests to a line is their order of arrival at the channel's intake. Requests of
 the two ports that reach one channel in the same cycle enter port 0's first, and within a port a
-write visit enters ahead of a read visit of the same cycle.
+write visit enters ahead of a read visit of the same cycle. A port's write visits enter their
+channel in W order. A read enters its channel 3 cycles after its AR handshake when that
+channel's read queue has room.
 
 =========================================================== ==================================
 case (same line)                                            outcome
@@ -152,9 +157,9 @@ two writes of the two ports that overlap in time            the order is free; e
                                                             by byte in visit order of arrival
 =========================================================== ==================================
 
-A read that hits a queued full-line write returns its first R beat at most 10 cycles after its
-AR handshake (the AR handshake is cycle 0, the cycle in which ``rvalid`` first rises for the
-burst is at most 10), when no other request uses the same channel, buffer bank or R channel.
+A read that hits a queued full-line write returns its first R beat quickly: the beat can be
+taken at the tenth clk_mc edge after the edge of the AR handshake at the latest, when no other
+request uses the same channel, buffer bank or R channel.
 
 Throughput
 ~~~~~~~~~~
@@ -195,12 +200,22 @@ offset name         bits  reset   meaning
 ====== ============ ===== ======= ===================================================================
 
 Column commands (RD and WR) to any banks are always at least four cycles apart (the burst
-length). Values must satisfy T_RAS + T_RP >= the bank's cycle time and WR_LOW < WR_HIGH <=
-the write-queue depth. A register write is copied to the clk_mc domain by a handshake. The copy
-takes at most 8 pclk cycles and 8 clk_mc cycles after the APB access ends, and the whole set
-lands in one clk_mc cycle. Commands issued after it lands follow the new values. Raising a
-value under traffic is safe. Lowering one under traffic can break a rule for a command issued
-within the old value of the change.
+length). T_WTR counts from the WR command to the RD command, so it includes the DRAM's write
+latency and burst. Values must satisfy T_RAS + T_RP >= the DRAM's row cycle time (tRC) and
+WR_LOW < WR_HIGH <= the write-queue depth.
+
+Every value that a field holds can be written. The hardware takes T_RCD and T_RP below 3 as 3,
+T_RAS below 4 as 4 and AGE_CAP 0 as 1, and any other spacing between two commands below 2 cycles
+as 2. T_REFIPB must be larger than the longest wait of a forced refresh, which is the largest
+of T_RAS, T_WR and T_RTP, then T_RP and T_FAW, or the owed refreshes grow without bound.
+
+A register write is copied to the clk_mc domain by a handshake. The copy takes at most 8 pclk
+cycles and 8 clk_mc cycles after the APB access ends, and the whole set lands in one clk_mc
+cycle. STATUS reads 1 at most 8 pclk and 8 clk_mc cycles after the access ends. A write to
+STATUS completes without ``apb_pslverr`` and changes nothing. Every command issued after the copy
+lands follows the new values, also where the command before it issued earlier: each interval
+counts from the earlier command with the value in force now. Raising a value under traffic is
+therefore safe, and lowering one shortens the intervals that are running to the new value.
 
 Resets
 ------
@@ -208,8 +223,9 @@ Resets
 rst_mc_n
 ~~~~~~~~
 
-* The assertion is seen at once: from the first clk_mc edge after ``rst_mc_n`` falls, every
-  AXI ready and valid output is low and no new DRAM command is issued.
+* The assertion is seen at the first clk_mc edge after ``rst_mc_n`` falls. From that edge every
+  AXI ready and valid output is low. Commands already under way still reach DFI up to three
+  cycles after that edge, each WR with its write data, and no command comes later.
 * For 96 more cycles the block only finishes what it has issued to the DRAM: the write data of
   every issued WR is sent, and the read data of every issued RD is taken and dropped. Then the
   clk_mc logic and the divided clocks are reset. ``rst_mc_n`` must stay low for at least 128
@@ -220,7 +236,9 @@ rst_mc_n
   partition is reset to the first command of the recovery.
 * Every queued or in-flight transaction is dropped, and the write and reorder buffers are empty
   after the release. No B or R response is ever sent for a transaction accepted before the reset.
-* The APB registers keep their values. Their clk_mc copy is reloaded after the release.
+* The APB registers keep their values. Their clk_mc copy is invalid from the assertion and is
+  reloaded after the release. STATUS reads 0 while the copy is invalid and 1 once the reload has
+  landed.
 * After the release each channel recovers: it waits for the reloaded copy, then treats every
   bank as open and every timer as just started, waits the largest of T_RAS, T_WR, T_RTP and
   T_RFCPB, issues PREA, and then issues eight REFPB, one to each of banks 0 to 7, before it serves
@@ -228,6 +246,10 @@ rst_mc_n
   release. AXI transfers are accepted during the recovery and wait for it.
 * The AXI ready outputs rise at most 8 cycles after ``rst_mc_n`` rises. An AW, W or AR valid in
   the first cycle after the release is accepted once ready rises, and served.
+* ``rst_mc_n`` may fall again at any time after a release, also during the recovery, and
+  ``dfi_clk`` may run in between.
+* A clk_mc reset while ``preset_n`` is held low recovers only once ``preset_n`` has risen,
+  because the recovery waits for the reloaded copy and the pclk side sends it only then.
 
 preset_n
 ~~~~~~~~
@@ -235,7 +257,8 @@ preset_n
 * The APB registers return to their reset values, and ``apb_pready`` is low while ``preset_n``
   is low.
 * The clk_mc copy keeps the last values that it received, so traffic goes on with them. STATUS
-  reads 0 until the next register write has been copied.
+  reads 0 until the next register write has been copied. The reload after a clk_mc reset counts
+  as such a copy.
 * An APB access in the first pclk cycle after the release is served.
 
 DRAM commands on DFI
@@ -246,10 +269,10 @@ carries two command phases, phase 0 for the clk_mc cycle that starts with the cl
 phase 1 for the next. Each command is a decoded form of the LPDDR5X command in the block's own
 encoding, and the PHY drives the CA bus from it.
 
-================== ===== ====== ==========================================================
+================== ===== ====== ==============================================================
 port               dir   width  meaning
-================== ===== ====== ==========================================================
-dfi_clk            out   1      forwarded clk_dfi, the timing reference of every dfi_ pin
+================== ===== ====== ==============================================================
+dfi_clk            out   1      forwarded clk_dfi, the timing reference of every ``dfi_`` pin
 dfi_cs_p0          out   1      a command on phase 0
 dfi_address_p0     out   25     the command word of phase 0
 dfi_cs_p1          out   1      a command on phase 1
@@ -260,7 +283,7 @@ dfi_wrdata_mask    out   32     1 masks the byte (not written)
 dfi_rddata_en      out   1      read data expected trddata_en cycles later
 dfi_rddata         in    256    read data, 32 bytes
 dfi_rddata_valid   in    1      read data valid
-================== ===== ====== ==========================================================
+================== ===== ====== ==============================================================
 
 The command word is ``{row or column [24:7], bank [6:3], command [2:0]}``. The column (line
 within the row) uses bits 11 to 7 and bits 24 to 12 are zero. Fields that a command does not
@@ -281,14 +304,15 @@ A RD or WR moves 64 bytes in two consecutive clk_dfi cycles, bytes 0 to 31 first
 issued in clk_dfi cycle n, ``dfi_wrdata_en`` is high in cycles n + TPHY_WRLAT and
 n + TPHY_WRLAT + 1 with the data and mask. For a RD issued in cycle n, ``dfi_rddata_en`` is high
 in cycles n + TRDDATA_EN and n + TRDDATA_EN + 1. The PHY returns the data of each RD as two
-cycles of ``dfi_rddata_valid``, in the order of the RDs, starting at most 8 clk_dfi cycles
-after the first ``dfi_rddata_en`` cycle of that RD. The partition takes read data in every cycle
-and never holds it off.
+consecutive cycles of ``dfi_rddata_valid``, in the order of the RDs, starting 1 to 8 clk_dfi
+cycles after the first ``dfi_rddata_en`` cycle of that RD (the PHY's read latency). The
+partition takes read data in every cycle and never holds it off.
 
 The timing rules are those of the APB register table. A command's time is its clk_mc cycle. A
 RD or WR goes only to an open bank, an ACT only to a closed one, a REFPB only to a closed bank
 that has had T_RP since its PRE. At most eight per-bank refreshes are owed at any time: one falls
-due every T_REFIPB cycles from the release of reset, and each REFPB pays one.
+due every T_REFIPB cycles from the release of reset, and each REFPB pays one. REFPBs go to banks
+0 to 15 in turn, starting from bank 8 after the eight of the recovery.
 
 Partition ports
 ---------------

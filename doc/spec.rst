@@ -169,7 +169,7 @@ the APB registers, and their names are those of the register table in Interfaces
   *FR-FCFS, Row-Buffer Locality, and Page Policy Control* (below, the FR-FCFS note), section
   "FR-FCFS selection with bank states".
 * Age cap. A read or write older than ``AGE_CAP`` x 16 cycles goes first, whatever its row state
-  or the drain state. The cap is the aging guard of that section and of the FR-FCFS note's "Mini
+  or the drain state, in the batches below. The cap is the aging guard of that section and of the FR-FCFS note's "Mini
   case study", and the timeout promotion of *High Performance Memory Access Scheduling Using
   Compute-Phase Prediction and Writeback-Refresh Overlap* (below, the writeback-refresh
   slides), section "Optimization: Other Techniques".
@@ -178,7 +178,9 @@ the APB registers, and their names are those of the register table in Interfaces
   the writeback-refresh slides, section "Contribution 2: Writeback-Refresh Overlap".
 * Drain when no read is waiting. Writes also drain when no read could issue. A read that is
   blocked by a queued write does not count as one that could.
-* A write that a queued read waits on is due at once, drain or not.
+* A write that a queued read waits on is due at once, drain or not. In a drain, a read that a
+  queued write waits on is due at once. A due entry is free of the drain state but is otherwise
+  picked first-ready, so behind hits to its own bank it waits for the age cap.
 * A drain also starts when any bank group's part of the write queue is full, so a stream that
   stays in one bank group still drains.
 * Refresh. A per-bank refresh falls due every ``T_REFIPB`` cycles and is placed inside a write
@@ -187,10 +189,18 @@ the APB registers, and their names are those of the register table in Interfaces
   refresh deadline of the FR-FCFS note, section "QoS + refresh-aware arbitration".
 * tFAW. The last four ACT and REFPB times are kept, and a fifth waits for ``T_FAW``, as in the
   writeback-refresh slides, section "Optimization 3: Activate Throttling".
-* Aged misses. A bank with an aged row miss takes no column commands until the miss has its row.
-  An aged hit in the same bank goes first and holds the aged miss's PRE, so two aged entries never
-  close each other's rows. An entry is marked aged on the 17th tick of a counter that ticks every
-  ``AGE_CAP`` cycles, so it is always past the cap and late by at most ``AGE_CAP`` cycles.
+* Aged batches. Entries past the age cap are served in batches. A batch takes every queued
+  entry that is past the cap once every entry of the previous batch has issued, and no entry
+  joins it later. A bank with an aged row miss takes no column commands until the miss has its
+  row, except from aged hits, which go first and hold the miss's PRE. For a miss of the batch
+  only hits of the batch do so. While the batch holds entries of one direction, the other
+  direction issues column commands only from the batch.
+* An entry is marked aged on the 17th tick of a counter that ticks every ``AGE_CAP`` cycles (0
+  counts as 1), so it is always past the cap and late by at most ``AGE_CAP`` cycles. It then
+  issues within two batches. Each batch holds at most ``READ_QUEUE_DEPTH`` +
+  ``WRITE_QUEUE_DEPTH`` entries, and each of them needs at most one row change (the largest of
+  ``T_WR``, ``T_RTP`` and ``T_RAS``, then ``T_RP`` and ``T_RCD``) and one turnaround (``T_RTW`` or
+  ``T_WTR``).
 * Refresh count. One refresh falls due every ``T_REFIPB`` cycles from the release of reset and each
   REFPB pays one, the eight of the recovery included. The count runs from -8 to 8, and a refresh is
   forced at 8. Outside a drain no refresh is placed until one is forced.
@@ -212,8 +222,10 @@ lag after the last hit issues is hidden by ``T_RTP`` and ``T_WR``.
 
 To fit the pick and the bank update in one cycle, each entry keeps a registered row-hit bit and
 each bank a registered ready flag for each command kind. The pick is then an AND-OR over the age
-matrix and a one-hot mux of four bank bits. A row-hit bit is recomputed in the cycle after its
-bank's ACT or PRE, which ``T_RCD`` and ``T_RP`` cover.
+matrix and a one-hot mux of four bank bits. A row-hit bit is set three cycles after its bank's
+ACT or PRE, and the scheduler's hit flags follow a cycle later. The bank state therefore takes
+``T_RCD`` and ``T_RP`` as at least 3 and ``T_RAS`` as at least 4, so that no bank takes a column
+command, ACT or PRE while its queued entries still show the previous row state.
 
 Write queue
 ~~~~~~~~~~~
@@ -339,18 +351,18 @@ are derived here.
 Quiesce
 ~~~~~~~
 
-When ``rst_mc_n`` falls, no new command is issued and the AXI readies drop at once, but the
-internal reset and the divider stop wait 96 cycles. A WR that issued before the assertion has
+When ``rst_mc_n`` falls, the AXI readies drop at the next edge and each channel picks its last
+command at that edge, but the internal reset and the divider stop wait 96 cycles. A WR that issued before the assertion has
 already told the DRAM to take a burst at its write latency. If its data and mask were not driven,
 the DRAM would write whatever the bus held into the bytes of the line, so the block keeps the
 fetch path, the FIFO and the DFI running until every issued WR has sent its data and mask. Read
 data of issued RDs that arrives meanwhile is taken and dropped.
 
-The latest WR issues in the cycle before the assertion is seen, and its second DFI data cycle
-ends at most 2 x ``TPHY_WRLAT`` + 4 = 66 cycles after it at the largest ``TPHY_WRLAT`` of 31.
-The latest RD's data ends at most 2 x (``TRDDATA_EN`` + 8 + 2) = 82 cycles after it, with the
-PHY's read latency of at most 8 clk_dfi cycles. The quiesce is set to 96 cycles to cover both
-with margin, and ``rst_mc_n`` must be held low for at least 128 cycles.
+The latest WR issues in the cycle after the assertion is seen, and its second DFI data cycle
+ends at most 2 x ``TPHY_WRLAT`` + 4 = 66 cycles after it at the largest ``TPHY_WRLAT`` of 31,
+67 after the assertion. The latest RD's data ends at most 2 x (``TRDDATA_EN`` + 8 + 2) = 82
+cycles after it, 83 after the assertion, with the PHY's read latency of at most 8 clk_dfi
+cycles. The quiesce is set to 96 cycles to cover both with margin, and ``rst_mc_n`` must be held low for at least 128 cycles.
 
 The DFI phase-valid flip-flops (chip select, write-data enable, read-data enable) are cleared
 asynchronously by the clk_dfi reset synchronizer. The divider is held in reset, so clk_dfi stops,
@@ -547,8 +559,9 @@ macro clocks come from a branch about 20 ps ahead of the registers that drive th
 registers' clock-to-output delay, that meets the hold at FF through skew, and delay cells are
 added only where placed timing shows a miss.
 
-``dfi_clk`` is driven from the clk_dfi tree one buffer level ahead of the DFI output registers,
-for the reason given under DFI below.
+The clock tree stage moves the buffer of the ``dfi_clk`` port to the root of the divided clock,
+at the test mux, so ``dfi_clk`` leads the DFI output registers by the whole clk_dfi tree of the
+partition, for the reason given under DFI below.
 
 Port timing
 -----------
@@ -705,9 +718,13 @@ top IR drop                                2%                      2.39% on VDD,
 RTL freeze
 ----------
 
-The RTL is frozen at commit 278fe8e, the last change that a report called for (the chained
-return buses, run 010). A later RTL change needs a reason from a report, a review or a failing
-test, and names it. The outlines are fixed with it:
+The RTL was frozen at commit 278fe8e (the chained return buses, run 010). A later RTL change
+needs a reason from a report, a review or a failing test, and names it. Commits cbf3490 to
+7ed4fc9 change it for defects that the bench's copy_bypass, status_reset, queue_depth,
+age_cap, raised_values and least_values runs show (Verification, Checks): the copy bypass
+after a launch, the write credits at a depth of 32, the age cap, the bank timers against raised
+and least values, STATUS during a clk_mc reset, and the synchronized resets in synchronous
+use. The outlines stay as they were:
 
 ============= ======================================= ===========================================
 level         die                                     core
