@@ -382,11 +382,12 @@ Not checked
 Results
 -------
 
-Apart from the STATUS phase that starts reset_apb, all twelve runs pass in Verilator and in the
-four-state simulator on this version of the bench. The runs below fail on the present RTL, in both simulators, and stay in as misses:
+All eighteen runs pass in the four-state simulator on the RTL of commit 7ed4fc9, and so do
+smoke and queue_depth with both queues at 32 entries (run 020). The six runs added last fail on
+the RTL of commit 119cdff, in both simulators:
 
 ============================ ==================================================================
-run                          first failure
+run                          first failure on commit 119cdff
 ============================ ==================================================================
 copy_bypass                  d 46 behind B's copy: wrong bytes in B's second beat, and C's
                              read accepted and never answered
@@ -395,19 +396,31 @@ copy_bypass, ``+cases=2``    d 48 behind four DRAM reads: wrong bytes in the fou
 status_reset, reset_apb      STATUS reads 1 while ``rst_mc_n`` is low, from about 100 cycles
                              after ``preset_n`` rises
 depth 32 queue_depth, smoke  the first full-line write gets no B
+age_cap                      none of the three requests served within 3,000 cycles
+raised_values                every ACT of bank 7 126 cycles after its REFPB, the PRE after the
+                             raised T_RAS 108 cycles after its ACT, the PRE after the raised
+                             T_WR 95 cycles after its WR
+least_values                 the WRs of a FIXED burst out of beat order at T_RCD 0, 1 and 2,
+                             and at T_RAS 0 to 2, or 3 with two banks competing, a PRE after
+                             each ACT and no RD
 ============================ ==================================================================
+
+On the RTL of commit 7ed4fc9 the workload run measures 40.17 GB/s in the four-state simulator,
+against 43.63 GB/s before the aged batches, part of which came from aged entries that were
+never served. The refresh run failed at its default seed on one intermediate RTL (the top's
+changes without the channel's), where the snapshot's registered load enable delays the first
+copy after power-on by one pclk cycle: a read behind a write drain reached the DRAM 68 cycles
+after its AR, before the age cap of 256, which the run's check forbids. The same RTL passed with
+seeds 2 to 6, and the RTL of commit 119cdff failed the same way with ``preset_n`` released one
+pclk cycle later, so that check depends on the run's phase. It passes on commit 7ed4fc9.
+
+The figures below are those of earlier versions of the bench and RTL.
+
 Verilator's CPU time on a shared machine moves by about 10% from one pass to the next. Run one
 after the other in the same minutes, the twelve runs took 31.9 s together against 35.3 s for
 the previous bench, and the workload run alone took 3.3 to 3.7 s against 3.0 s. The workload
 run measures 42.60 GB/s from the sign-off command's start of all ones and 43.63 GB/s in the
 four-state simulator.
-
-The age_cap, raised_values and least_values runs fail on the RTL of commit 26dd2de, in both
-simulators. In age_cap none of the three requests is served within 3,000 cycles. In
-raised_values every ACT of bank 7 comes 126 cycles after its REFPB, the PRE after the raised T_RAS
-108 cycles after its ACT, and the PRE after the raised T_WR 95 cycles after its WR. In
-least_values the WRs of a FIXED burst reach the DRAM out of beat order at T_RCD 0, 1 and 2, and a
-read at T_RAS 0 to 2, or at 3 with two banks competing, gets a PRE after each ACT and no RD.
 
 The read_priority cases were added later. On their own (``+test=read_priority``) they pass in
 both simulators, simulate 2,143 cycles and took 0.7 to 1.1 s of Verilator CPU time, and their
