@@ -18,3 +18,4 @@ run,level,stage reached,WNS setup SS (ps),TNS (ps),worst hold (ps),overflow,DRC 
 017,ersatz_dmc,GDS (flow only; no sign-off run),+38.5,0,+6.3,none,0 router violations,116369,port nets and their cells held dont_touch through every repair_timing of the top: 0 ports reach logic unbuffered (2 in run 015); repair rounds with a 20 ps setup margin (+1.5 ps without it); own checks pass with the flow's extraction: clk_mc 509.6 ps and 97.3 ps; hold cells 8.51%; SLVT 12.44%; scan shift 73 chains; flat +38.5/+4.9
 018,ersatz_dmc,rebuilt; sign-off checks by groups (no whole run),+50.4 (sign-off),0,+6.2 (FF; sign-off),none,0 router violations (flow); rule pass ran out of time on its second strip,116369,both levels rebuilt from a clean build at commit adfc3b4; partition SIGNOFF PASS (27 checks; record 16 of 16); top: 20 checks pass by groups on run 017's layout (drc on 383 windows; lvs; slack; power); electrical items all pass with every port buffered (the check failed only on its stale pending row; removed); open: size; ir 4.12% against 2% in the channels between partitions; routing rule pass timed out on strip 2 (partition abstract with 1.36 million obstructions); clocks unjudged (reads the audits); sdc constrained exceptions pass in the early run only; own checks pass with the command's parasitics: clk_mc 515.0 ps and 94.1 ps; hold cells 8.51%; SLVT 12.44%; scan shift 73 chains; flat +49.8/+5.3
 019,ersatz_dmc,GDS; sign-off checks by groups (no whole run),+64.7 (sign-off),0,+7.0 (FF; sign-off),none,0 router violations (flow); rule pass not ended (305 markers at tile 17 um; none recurring so far),116464,"M6 straps across the channels; partition abstract with M1 to M3 blocked whole (66,382 obstruction rectangles a copy, from 1,353,217) and pins holding their stubs; scan_en flow budget from the mean clock arrival; route gate -120 ps; six threads; commit 8e97261; pass: lock design structure equiv placement crossings rtl gatesim macros levels grid parasitics slack corners power lvs drc (383 windows) and the early sdc constrained exceptions; open: size; ir 2.39%/2.41% at the two register files (4.12% in run 018); electrical one pin 323.8 ps against 320 ps; own checks pass: clk_mc 505.0 ps and 79.8 ps; hold cells 9.33%; SLVT 12.48%; scan shift 73 chains; flat +62.3/+5.3"
+020,ersatz_dmc,GDS (flow only; not judged),-28.7,-41.0,+7.9,none,0 router violations (flow; after taking out the wires of 16 nets),120470,"RTL mended for the copy bypass, depth-32 credits, aged batches, bank timers, STATUS and registered resets; six new bench runs pass; partition whole run FAIL: mutants 25 of 30 and record (figures moved); top setup misses by 28.7 ps at SS in the flow with 32 slew violations; ir trial on run 019 netlist 2.10%/2.06%"
