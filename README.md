@@ -21,44 +21,22 @@ write buffer's.*
 
 ## Status
 
-Nothing is signed off as a whole: the partition passes its whole sign-off run; the top has had
-no whole run that ended. The figures below come from the runs named in [runs/](runs/), each on
-the commit that its record gives. The RTL is frozen at commit 278fe8e (specification, section
-RTL freeze), with the partition's die of 115.992 x 77.760 um and the top's of 575.856 x
-326.160 um.
+Nothing is signed off. The RTL changed after its freeze for the defects listed in the
+specification (RTL freeze), at commits cbf3490 to 7ed4fc9. All eighteen testbench runs pass on
+it, and so do smoke and queue_depth with both queues at 32 entries. Figures from earlier runs
+below are of the RTL before that change, as marked.
 
-- Closed: the RTL of both levels at full size; all twelve testbench runs pass on it; the
-  protocol models pass. The partition `dmc_channel` gives SIGNOFF PASS in its whole sign-off
-  run (27 checks, runs 011 and 018). The top `ersatz_dmc` was laid out again in run 019 (commit
-  8e97261): M6 straps across the channels between the partitions, a partition abstract that
-  blocks M1 to M3 whole, and scan_en's flow budget counted from the mean clock arrival. On that
-  layout, routed with no router violation, the command's checks run by groups pass: lock,
-  design, structure, equiv, placement, crossings, rtl, gatesim, macros, levels, grid, lvs,
-  parasitics, slack (+64.7 ps setup at func SS, +7.0 ps hold at FF, both modes at SS, TT and
-  FF), corners and power (168.3 mW). bench, coverage and mutants, which read the RTL and bench
-  alone, passed in run 018 on the same RTL and bench and were not run again. drc passes on its
-  383 windows. The command's early run on the same final layout passes sdc, constrained and
-  exceptions. The project's own checks pass on both final layouts with the command's
-  parasitics: clock insertion and skew across the block, hold-cell and SLVT shares, scan shift
-  through all 73 chains, flat timing across the hierarchy (+62.3 ps setup at SS, +5.3 ps hold
-  at FF), the four-state reset check and the DFI launch check.
-- Open, each listed with its figure in [signoff/pending](signoff/pending): the top has 81,245
-  cells of its own against the 54,000 that sign-off allows. Its static drop is 2.39% on VDD and
-  2.41% on VSS against its 2% (4.12% before the channel straps): only the two register files of
-  the write buffer's byte enables exceed 14 mV. One pin is 3.8 ps over the 320-ps slew limit at
-  SS (electrical). The workload run measures 43.21 GB/s against 115.0. The routing rule pass,
-  which ran out of its time over the partitions in run 018, now goes through a strip in 10 to
-  16 minutes with the lighter abstract, but had not ended when this was written: its first pass
-  at a 17-um tile reports 305 markers over the die, and its second, at 21 um, found none of them
-  again up to x 295 um; the command keeps only markers that recur (run 019).
-- Open because of the sign-off command ('tool:' rows): the command audits the routed top's
-  constraints on one thread at about 50 ports a minute, so with its 6,429 ports each mode's
-  audit needs over two hours and a whole run of the top about 8.5 hours, longer than a session.
-  Its sdc, constrained and exceptions checks are therefore unjudged with parasitics; the early
-  run stands in for them. They were not tried again with parasitics in run 019. The command's
-  clocks check reads the audits' findings, so it is unjudged on the top as well; the project's
-  own clock check measures insertion and skew there, but not the command's clock slew and
-  port-skew items. goals and record are judged only at the end of a whole run.
+- Closed on the new RTL: the sign-off command's lock, design, bench, coverage and mutant checks
+  of the top; 25 checks of the partition's whole run (run 020), setup +92.1 ps and hold +5.8 ps.
+- Open on the new RTL (run 020): the partition's mutant check catches 25 of 30 against 85%, and
+  its record check fails because the figures moved with the RTL. The top was laid out again but
+  its flow reads -28.7 ps of setup at SS and 32 slew violations, and it was not judged by the
+  sign-off command. The checks listed for run 019 below were passes on the earlier RTL only.
+- Open from run 019 (earlier RTL): size (81,245 cells against 54,000), ir (2.39% and 2.41%
+  against 2%; 2.10% and 2.06% with the register files' denser straps, run 020's trial),
+  electrical (one pin 3.8 ps over its slew limit), routing (rule pass not ended), throughput
+  (43.21 GB/s against 115.0; 40.17 GB/s on the new RTL). The 'tool:' rows for sdc, constrained
+  and exceptions stand.
 
 ## Targets
 
