@@ -84,7 +84,15 @@ export SCAN_ROW_BIN     = 2.7
 PLACE_VARIABLES = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_SEED WEST_UNITS TOP_WEST_STRIP TOP_EDGE_GAP \
                   SETUP_REPAIR_PASSES SETUP_REPAIR_MARGIN NOISE_CURES
 export PLACE_DENSITY       = 0.60
-export WEST_UNITS          = u_axi?.out_* u_axi?.skid_* u_axi?.head_* u_axi?.aw_* u_axi?.ar_* u_axi?.b_* u_axi?.bvalid* u_axi?.*ready_q*
+# The read side of each port, from its line entries to the R output,
+# stands with its output register. Left to the placer, the entries, beat
+# registers and spare register lay in the memory band's channel beside the
+# reorder buffer (x 190 to 300 um), so each beat ran out to the channel and
+# back (a 352-um path for pins 158 um apart), and the crowded channel sent
+# the router round detours of five times the pins' span: 313 slew
+# violations after detailed routing (run 020).
+export WEST_UNITS          = u_axi?.out_* u_axi?.skid_* u_axi?.head_* u_axi?.aw_* u_axi?.ar_* u_axi?.b_* u_axi?.bvalid* u_axi?.*ready_q* \
+                             u_axi?.g_entry* u_axi?.beat_* u_axi?.spare_* u_axi?.rg_* u_axi?.burst_* u_axi?.entry_valid*
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export PLACE_SEED          = 1
