@@ -446,9 +446,13 @@ and global route (runs/, run 010) set the outline that the layout now uses:
 * logic channel between the two macros of a bank: 40 um, so a column is 33.25 + 40 + 33.25 =
   106.5 um wide and the gaps between columns are 21.5 um
 
-The port-facing registers of the two AXI ports (about 2,000 cells) are held to the west strip
-by a placement region. Left to itself, the placer set the read-data output registers up to
-240 um east of their ports.
+The port-facing registers of the two AXI ports and their whole read side (line entries, beat
+registers, spare register and beat generator, about 5,000 cells) are held to the west strip by
+a placement region. Left to itself, the placer set the read-data output registers up to 240 um
+east of their ports. With only the output registers held, the line entries stood in the
+memory band beside the reorder buffer, each beat ran out to the band and back, and the crowded
+band channel led the router round detours of five times the pins' span (313 slew violations
+after detailed routing, run 020; 27 with the read side held, run 021).
 
 The band is divided into four columns, one under each pair of partitions on a pitch of
 127.99 um. Column k holds write-buffer bank k above reorder-buffer bank k. The two
