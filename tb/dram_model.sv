@@ -68,6 +68,9 @@ module dram_model #(
   dram_read_job  returning;
   longint        rddata_en_due[$];
   longint        write_serial;
+  bit            wrdata_seen;
+  logic [255:0]  held_wrdata;
+  logic [31:0]   held_wrdata_mask;
 
   initial begin
     dfi_rddata = '0;
@@ -131,6 +134,7 @@ module dram_model #(
     end
 
     if (!mc_in_reset) account_refresh(now);
+    check_wrdata_hold();
 
     if (dfi_start) begin
       dfi_cycle++;
@@ -465,6 +469,17 @@ module dram_model #(
   endtask
 
   // WRITE DATA
+
+  // The data and mask hold the last beat while dfi_wrdata_en is low
+  task automatic check_wrdata_hold();
+    if (wrdata_seen && !dfi_wrdata_en && (dfi_wrdata !== held_wrdata || dfi_wrdata_mask !== held_wrdata_mask)) begin
+      fail($sformatf("dfi_wrdata or dfi_wrdata_mask changed while dfi_wrdata_en is low (clk_dfi cycle %0d, mask %h, was %h)",
+                     dfi_cycle, dfi_wrdata_mask, held_wrdata_mask));
+    end
+    held_wrdata = dfi_wrdata;
+    held_wrdata_mask = dfi_wrdata_mask;
+    wrdata_seen = 1;
+  endtask
 
   task automatic write_data();
     bit            expected;
