@@ -302,7 +302,8 @@ code   command fields
 
 A RD or WR moves 64 bytes in two consecutive clk_dfi cycles, bytes 0 to 31 first. For a WR
 issued in clk_dfi cycle n, ``dfi_wrdata_en`` is high in cycles n + TPHY_WRLAT and
-n + TPHY_WRLAT + 1 with the data and mask. For a RD issued in cycle n, ``dfi_rddata_en`` is high
+n + TPHY_WRLAT + 1 with the data and mask. While ``dfi_wrdata_en`` is low, ``dfi_wrdata`` and
+``dfi_wrdata_mask`` hold the last beat. For a RD issued in cycle n, ``dfi_rddata_en`` is high
 in cycles n + TRDDATA_EN and n + TRDDATA_EN + 1. The PHY returns the data of each RD as two
 consecutive cycles of ``dfi_rddata_valid``, in the order of the RDs, starting 1 to 8 clk_dfi
 cycles after the first ``dfi_rddata_en`` cycle of that RD (the PHY's read latency). The
