@@ -175,6 +175,9 @@ module axi_master #(
       if (row_check) begin
         foreach (ar_current.reads[index]) pending_read_ar[ar_current.reads[index].line].push_back(handshake);
       end
+      if (cap_check) begin
+        foreach (ar_current.reads[index]) capped_read_ar[ar_current.reads[index].line].push_back(handshake);
+      end
       foreach (ar_current.reads[index]) order_arrived(PORT, 0, ar_current.reads[index].line);
       ar_current = null;
     end

@@ -419,6 +419,16 @@ package dmc_bench_pkg;
   int     queue_delay = 16;               // cycles after AR by which a read is taken as queued in its channel
   longint pending_read_ar [line_t][$];
 
+  // AGE CAP CHECK
+  // With cap_check set, a channel issues no WR of a write that is younger than the cap while one of its reads is surely
+  // past the cap and has not reached the DRAM. The runs that set it send no read to a line with a write outstanding.
+  bit     cap_check;
+  longint capped_read_ar [line_t][$];
+
+  // A read is marked aged within 17 x AGE_CAP cycles of entering its channel, 3 cycles after its AR. Its pick, the DFI
+  // output and a clk_dfi phase add 5 cycles to the WRs that it stops, and 4 cycles are margin.
+  localparam int CAP_CHECK_LATE = 3 + 5 + 4;
+
   // ARRIVAL ORDER CHECKS
   // With order_check set, the reads of one port to one row of one bank reach the DRAM in the order of their AR
   // handshakes, and the write visits likewise in AW order. The runs that set it send no write to a line with a read

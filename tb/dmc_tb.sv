@@ -1619,11 +1619,12 @@ module dmc_tb;
   localparam int PRIORITY_ROW = 18'h2A0;
 
   bit priority_stop;
+  int priority_pending = 1000;            // writes of a port without their B
 
   task automatic priority_writes(int port, int first_bank, int second_bank);
     int serial;
     while (!priority_stop) begin
-      if (agents[port].aw_queue.size() < 4) begin
+      if (agents[port].aw_queue.size() < 4 && agents[port].writes_pending < priority_pending) begin
         void'(write_line(port, port * 8 + serial % 8, line_at(0, serial % 2 ? second_bank : first_bank, PRIORITY_ROW,
                                                               16 + serial % 16)));
         serial++;
@@ -1674,6 +1675,7 @@ module dmc_tb;
 
     aged_read_case();
     urgent_read_case();
+    aged_read_behind_batch();
     set_register(T_REFIPB, REGISTER_RESET[T_REFIPB]);
     wait_landed();
   endtask
@@ -1787,6 +1789,64 @@ module dmc_tb;
     end
     check_entry("read that a write waits on", 13, older, urgent);
     set_register(T_WTR, REGISTER_RESET[T_WTR]);
+    wait_landed();
+  endtask
+
+  // A row hit in bank 2 sits in entry 9, behind nine reads of the bank that the drain holds until they are past the cap.
+  // A write to another row of bank 5 follows the nine reads and is in the channel before the read arrives, which its B
+  // shows. The write hits to the bank's open row hold it, and then the nine reads' batch, so its PRE, T_RP and T_RCD of
+  // 63 put its WR more than 120 cycles after that batch. It is past the cap by then and forms a batch of its own, and the
+  // read in entry 9 is past the cap while that batch lasts. From then on no WR of a younger write may issue until the
+  // read has reached the DRAM, which the DRAM model checks for every read of the case. Each port keeps at most six writes
+  // without their B, so that the write enters soon after its AW, and WR_LOW 0 keeps the drain going.
+  task automatic aged_read_behind_batch();
+    axi_burst older[$];
+    axi_burst miss;
+    axi_burst aged;
+    line_t    line;
+    line_t    miss_line;
+    int       age_cap;
+    longint   past_cap;
+    set_register(T_RP, 63);
+    set_register(T_RCD, 63);
+    set_register(WR_HIGH, 4);
+    set_register(WR_LOW, 0);
+    wait_landed();
+    age_cap = config_mirror.in_force(AGE_CAP, cycle);
+    line = line_at(0, 2, PRIORITY_ROW, 25);
+    miss_line = line_at(0, 5, PRIORITY_ROW + 2, 0);
+    priority_pending = 6;
+    start_priority_writes();
+    cap_check = 1;
+
+    for (int index = 0; index < 9; index++) older.push_back(read_line(0, index, line_at(0, 2, PRIORITY_ROW, 16 + index)));
+    miss = write_line(0, 20, miss_line);
+    while (older[$].handshake_cycle < 0 || miss.b_cycle < 0) @(posedge clk_mc);
+    while (cycle < older[$].handshake_cycle + 5 * age_cap) @(posedge clk_mc);
+    aged = read_line(0, 9, line);
+    while (aged.handshake_cycle < 0) @(posedge clk_mc);
+    while (!dram_last_rd.exists(line) && cycle < aged.handshake_cycle + 4 * 17 * age_cap) @(posedge clk_mc);
+    priority_stop = 1;
+    wait_read(aged);
+    wait_idle();
+    cap_check = 0;
+    capped_read_ar.delete();
+    priority_pending = 1000;
+
+    if (dram_last_rd.exists(line) && dram_last_wr.exists(miss_line)) begin
+      past_cap = aged.handshake_cycle + 17 * age_cap + CAP_CHECK_LATE;
+      $display("read priority: the read in read entry 9 was past the cap by cycle %0d and reached the DRAM at cycle %0d, the aged write at cycle %0d",
+               past_cap, dram_last_rd[line], dram_last_wr[miss_line]);
+      check_entry("read behind an aged write", 9, older, aged);
+      if (dram_last_wr[miss_line] <= past_cap) begin
+        report_error($sformatf("set-up: the write of %s reached the DRAM at cycle %0d, before the read in entry 9 was past the cap",
+                               line_text(miss_line), dram_last_wr[miss_line]));
+      end
+    end
+    set_register(T_RP, REGISTER_RESET[T_RP]);
+    set_register(T_RCD, REGISTER_RESET[T_RCD]);
+    set_register(WR_HIGH, REGISTER_RESET[WR_HIGH]);
+    set_register(WR_LOW, REGISTER_RESET[WR_LOW]);
     wait_landed();
   endtask
 

@@ -334,6 +334,7 @@ module dram_model #(
 
     line = line_at(CHANNEL, bank, open_row[bank], field[4:0]);
     check_order(write, line, now, what);
+    if (cap_check) check_aged_reads(write, line, now, what);
     last_column = now;
     last_column_write = write;
 
@@ -400,6 +401,37 @@ module dram_model #(
     if (position >= 0) begin
       sequence_write[CHANNEL].delete(position);
       sequence_line[CHANNEL].delete(position);
+    end
+  endtask
+
+  // A read past the age cap goes ahead of every write that is not, so a WR while one waits must be of a write that may
+  // itself be past the cap
+  task automatic check_aged_reads(bit write, line_t line, longint now, string what);
+    int     age_cap;
+    longint cap;
+    longint aw;
+    longint oldest_aw;
+    if (!write) begin
+      if (capped_read_ar.exists(line) && capped_read_ar[line].size() != 0) void'(capped_read_ar[line].pop_front());
+      return;
+    end
+    age_cap = config_mirror.in_force(AGE_CAP, now);
+    cap = 16 * age_cap;
+    oldest_aw = now;
+    if (model.lines.exists(line)) begin
+      foreach (model.lines[line].unwritten[index]) begin
+        aw = model.lines[line].unwritten[index].burst.handshake_cycle;
+        if (aw < oldest_aw) oldest_aw = aw;
+      end
+    end
+    if (now - oldest_aw >= cap) return;
+    foreach (capped_read_ar[key]) begin
+      if (channel_of(key) != CHANNEL || capped_read_ar[key].size() == 0) continue;
+      if (now - capped_read_ar[key][0] > 17 * age_cap + CAP_CHECK_LATE) begin
+        fail($sformatf("%s to %s at cycle %0d, a write %0d cycles after its AW, while the read of %s (AR cycle %0d) is past the age cap of %0d cycles",
+                       what, line_text(line), now, now - oldest_aw, line_text(key), capped_read_ar[key][0], cap));
+        return;
+      end
     end
   endtask
 
