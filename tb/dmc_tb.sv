@@ -760,6 +760,7 @@ module dmc_tb;
     one_group_drain();
     last_group_entry();
     age_order(18'h3A5);
+    age_order_batch(18'h3A9);
     drain_and_check();
   endtask
 
@@ -831,6 +832,57 @@ module dmc_tb;
     sequence_check = 0;
     foreach (sequence_line[channel]) left += sequence_line[channel].size();
     if (left != 0) report_error($sformatf("%0d requests of the age order phase never reached the DRAM as their own command", left));
+    clear_order();
+    set_register(T_RCD, REGISTER_RESET[T_RCD]);
+    set_register(T_RP, REGISTER_RESET[T_RP]);
+    set_register(T_RAS, REGISTER_RESET[T_RAS]);
+    set_register(T_WTR, REGISTER_RESET[T_WTR]);
+    set_register(T_RTW, REGISTER_RESET[T_RTW]);
+    set_register(AGE_CAP, REGISTER_RESET[AGE_CAP]);
+    wait_landed();
+  endtask
+
+  // The phase above serves its stream and its writes in separate batches, because the last two reads wait for a read
+  // queue entry and the writes follow them. Here the slow timing is set first, so that the first reads ACT their rows
+  // with it, and the reads of the other rows are sent once those RDs have issued. The first of them then waits out
+  // T_RAS 127 for its PRE, and its RD comes about 190 cycles after it arrives. By then a stream of 30 reads (read entries
+  // 2 to 31) and the writes (write entries 4 to 6 and 8 to 10) are past the cap, so they form the next batch together,
+  // and each read is picked against each write.
+  task automatic age_order_batch(int row);
+    axi_burst reads[$];
+    axi_burst writes[$];
+    int       left;
+    set_register(AGE_CAP, 1);
+    set_register(T_WTR, 4);
+    set_register(T_RTW, 4);
+    set_register(T_RCD, 63);
+    set_register(T_RP, 63);
+    set_register(T_RAS, 127);
+    wait_landed();
+    sequence_check = 1;
+
+    age_order_burst(reads, 0, 8, row + 2, 0);
+    age_order_burst(reads, 0, 4, row + 2, 0);
+    foreach (AGE_ORDER_CHANNELS[index]) begin
+      while (!dram_last_rd.exists(line_at(AGE_ORDER_CHANNELS[index], 4, row + 2, 0))) @(posedge clk_mc);
+    end
+
+    age_order_burst(reads, 0, 8, row + 1, 0);
+    age_order_burst(reads, 0, 4, row + 1, 0);
+    for (int index = 0; index < 30; index++) age_order_burst(reads, 0, 8, row, index % 28);
+    while (reads[$].handshake_cycle < 0) @(posedge clk_mc);
+    wait_cycles(24);
+    for (int column = 28; column < 31; column++) begin
+      age_order_burst(writes, 1, 8, row, column);
+      age_order_burst(writes, 1, 4, row, column);
+    end
+    foreach (writes[index]) wait_write(writes[index]);
+    foreach (reads[index]) wait_read(reads[index], 2000);
+    wait_written();
+
+    sequence_check = 0;
+    foreach (sequence_line[channel]) left += sequence_line[channel].size();
+    if (left != 0) report_error($sformatf("%0d requests of the one-batch age order phase never reached the DRAM as their own command", left));
     clear_order();
     set_register(T_RCD, REGISTER_RESET[T_RCD]);
     set_register(T_RP, REGISTER_RESET[T_RP]);
