@@ -83,6 +83,8 @@ DRAM model, in each channel:
   Scheduling),
 * ``dfi_wrdata_en`` exactly in cycles n + TPHY_WRLAT and n + TPHY_WRLAT + 1 of each WR and
   never otherwise, ``dfi_rddata_en`` likewise with TRDDATA_EN,
+* ``dfi_wrdata`` and ``dfi_wrdata_mask`` unchanged in every cycle in which ``dfi_wrdata_en`` is
+  low,
 * each WR's enabled bytes and data equal exactly one write visit of its line, and no visit
   that must reach the line first is still waiting (so every byte reaches the DRAM with its own
   WR, and masked bytes are never written),
@@ -100,8 +102,12 @@ DRAM model, in each channel:
   equally ready, so the oldest must go first (the specification, Scheduling, "First ready, then
   oldest"). These runs never send a write to a line with a read outstanding or the reverse,
   so no request waits on a hazard or is answered by a copy,
-* in the age order phase of the workload run, each channel's RDs and WRs in exactly the order
-  in which the requests arrived, every request past the age cap and equally ready.
+* in the age order phases of the workload run, each channel's RDs and WRs in exactly the order
+  in which the requests arrived, every request past the age cap and equally ready,
+* in the runs that enable it, no WR of a write that is younger than the age cap while a read of
+  the channel is surely past the cap and has not reached the DRAM. A read past the cap goes
+  first (the specification, Scheduling, "Age cap"), and only the writes of a batch that is
+  already running may go ahead of it.
 
 Every run ends by waiting until each write visit has reached the DRAM and comparing every byte
 that the run wrote with the DRAM model's contents.
@@ -146,14 +152,18 @@ outstanding.
        group 1 from port 1 in the same cycle, and an age order phase in channels 0, 1, 4 and
        5: with AGE_CAP 1, T_WTR and T_RTW 4, a stream of 32
        reads to bank 8 held back by T_RAS 127, T_RP 63 and T_RCD 63 fills each read queue,
-       then three writes to each of banks 8 and 4 and four more reads
+       then three writes to each of banks 8 and 4 and four more reads. Last, the same phase
+       with a stream of 30 reads, the slow timing set before the first reads open their rows,
+       so that the stream and the writes are past the cap while one read holds the batch
+       before them
      - prints ``FIGURE throughput_gbps``: AXI bytes read and written over 4,000 cycles after
        1,500 of warm-up, divided by the window's time. The specification's goal is 115.0.
        Arrival order throughout the traffic, no refresh forced, the read hit bound below,
        the conflict bound of smoke, the held reads' old bytes, the write behind the lone read
        within T_RTW + 12 cycles of its RD, at least five of the eight one-group writes in the
        DRAM before the read stream ends, every write of channel 5 in the DRAM, the exact order
-       of the age order phase
+       of both age order phases, in which the stream's reads and the writes of the second form
+       one batch
    * - reset_mc
      - TPHY_WRLAT and TRDDATA_EN at 31, random traffic, then a full-line write, a partial
        write, and ``rst_mc_n`` 3 cycles after the partial write's WR, in mid-traffic. An AW, W
@@ -232,10 +242,15 @@ outstanding.
        banks 0 and 8 from port 1). Under it, nine reads of bank 2 and, 160 cycles later, a row
        miss in bank 5 that takes read-queue entry 9. Then, with T_WTR 63, thirteen reads of bank
        2, a row hit in bank 13 that takes entry 13, an 8-byte write to its line (write entry 12)
-       and a read of that line after the write's B
+       and a read of that line after the write's B. Last, with T_RP and T_RCD 63, WR_HIGH 4,
+       WR_LOW 0 and at most six writes per port without their B, nine reads of bank 2, a write
+       to another row of bank 5 and a row hit in bank 2 that takes entry 9, which is past the
+       cap while the write's batch is running
      - the miss reaching the DRAM within 17 x AGE_CAP + max(T_WR + T_RP + T_RCD, T_WTR) + 12
        cycles of its AR, 349 at the reset values, the hit within T_WTR + 12 cycles of the
-       write's B, and the hit's old bytes. Partition survivors 5, 19 and 20.
+       write's B, and the hit's old bytes. Partition survivors 5, 19 and 20. In the last case,
+       no WR of a write younger than the cap while a read of the case is surely past it, and
+       the write of bank 5 reaching the DRAM after the read in entry 9 is past the cap
    * - copy_bypass
      - T_RCD 63, T_RP 63 and T_RAS 127, which keep full-line writes to a row behind another
        open row of their bank queued for about 250 cycles. Port 0 writes lines B and C, and
@@ -327,6 +342,11 @@ A few figures are the bench's own, because the contract does not give them:
 * Under a read stream that never pauses, writes to one bank group drain only while that group's
   share of the write queue is full, so all but the last three of them must reach the DRAM
   before the stream ends.
+* A read is surely past the cap 17 x AGE_CAP + 12 cycles after its AR, with 3 cycles to enter
+  its channel, 5 for the pick, the DFI output and a clk_dfi phase, and 4 of margin. A write is
+  surely younger than the cap until 16 x AGE_CAP cycles after its AW, because it enters its
+  channel after the AW. The WR of a line counts as that of a write that may be past the cap
+  when any visit of the line that has not yet reached the DRAM is older.
 * An entry is marked aged at most 17 x AGE_CAP cycles after it enters its channel, and from
   then on it goes first (*Ersatz-DMC block specification*, Scheduling, "Aged misses"). For a row
   miss under a drain the read_priority bound adds the PRE's wait of T_WR after the bank's last
@@ -413,6 +433,15 @@ copy after power-on by one pclk cycle: a read behind a write drain reached the D
 after its AR, before the age cap of 256, which the run's check forbids. The same RTL passed with
 seeds 2 to 6, and the RTL of commit 119cdff failed the same way with ``preset_n`` released one
 pclk cycle later, so that check depends on the run's phase. It passes on commit 7ed4fc9.
+
+The write-data hold check, the age cap check and the second age order phase were added later
+(see Partition survivors on the aged batches). All eighteen runs and both depth-32 runs pass
+with them in the four-state simulator, all eighteen also from random starts 1 and 2, and
+workload and counterexamples with ``+seed`` 2 to 4. Workload grew from 10,633 to 12,008 cycles
+and counterexamples from 26,181 to 27,431, so the twelve sign-off runs simulate 91,272 cycles
+against 88,647. In the command's mutant model without a mutant, three passes in turns with the
+previous bench took 17.4 to 19.8 s of CPU time together against 17.2 to 22.0 s, at a load
+average of 6 to 7, so the difference is within the machine's noise.
 
 The figures below are those of earlier versions of the bench and RTL.
 
@@ -629,7 +658,8 @@ no. place                         change                             reason
   random starts, the one with seed 3 fails because the flip-flop is left high. The contract
   states no rule for the DFI before the partition reset, so no run checks it earlier.
 * 8. The gate changes ``dfi_wrdata`` and ``dfi_wrdata_mask`` only while ``dfi_wrdata_en`` is
-  low. The interface document does not say that they hold there.
+  low. The interface document did not say that they hold there. It now does, and every run
+  checks it (see the survivors on the aged batches below).
 * 18. Entry 28 must be queued and older while entry 23 is taken again. The read queue only
   refills an entry about 25 cycles after its RD, by which time every later entry of the first
   fill has issued, so the two never meet in that order.
@@ -647,6 +677,62 @@ no. place                         change                             reason
   found why.
 * 108. The write queue's fourth entry of bank group 2 is taken only when four writes of the
   group wait together. The age order phase sends three, so that no drain starts.
+
+Partition survivors on the aged batches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 7ed4fc9 the command drew the partition's mutants afresh. Its check on the
+twelve runs caught 25 of 30 over all modules, one short of the bar (one more is proved
+equivalent and two are set aside), and 17 of 20 in control logic. The hold check, the age cap
+check and the second age order phase were added for the survivors below. The numbers are those
+of this draw.
+
+=== ============================= ================================== ==========================
+no. place                         change                             now
+=== ============================= ================================== ==========================
+8   dfi_interface.v:81            ``dfi_cs_p0`` not reset            survives, as 7 above
+9   clock_gate.v:9                write-data clock gate always on    caught by write_latency
+13  bank_state.v:122              reset value of the read-to-write   survives, not tried
+                                  counter 59 in place of 63
+20  command_scheduler.v:272       read entry 9 left out of the       caught by counterexamples
+                                  aged-read flag
+29  age_matrix.v:37               read entry 16 never older than     caught by workload
+                                  write entry 8
+90  command_scheduler.v:252       the aged-read flag held in reset   caught by counterexamples
+101 command_scheduler.v:336       refresh PRE only when forced       survives
+102 bank_state.v:218              bank 14's row register loaded on   survives
+                                  every command but its own ACT
+=== ============================= ================================== ==========================
+
+* 9. Every run now checks that ``dfi_wrdata`` and ``dfi_wrdata_mask`` hold while
+  ``dfi_wrdata_en`` is low, and the command's check saw the change in write_latency:
+  "dfi_wrdata or dfi_wrdata_mask changed while dfi_wrdata_en is low".
+* 20 and 90. Since the aged batches, a read past the cap that is in the running batch keeps the
+  writes' column commands out through the batch alone, so the aged-read flag matters only while
+  such a read waits for a batch of writes to finish. The last read_priority case builds that
+  wait, and the DRAM model fails any WR of a younger write from the time the read is surely past
+  the cap until its RD. Caught, for 20: "WR bank 8 to line 002a02e8 (channel 0 bank 8 row 2a0
+  column 29) at cycle 26713, a write 37 cycles after its AW, while the read of line 002a08c8
+  (channel 0 bank 2 row 2a0 column 25) (AR cycle 26425) is past the age cap of 256 cycles",
+  and 90 fails at the same cycle. Without the change the last such WR comes at cycle 26697, and
+  the write of the batch at 26771.
+* 29. In the first age order phase the stream's reads and the writes fall into separate
+  batches, and a batch of reads keeps the writes from being picked against them. In the second
+  phase they form one batch. With the bit stuck, write entry 8 counts as older than read entry
+  16 while the reads between them count as older than the write, so no candidate is the oldest
+  and the channel picks nothing more: "read not answered within 2000 cycles".
+* 13. The counter counts the cycles since the last RD and stops at 63. From 59 it reaches 63
+  four cycles after the release, long before the recovery lets the first WR issue, so we
+  expect no output to change. Not tried.
+
+With these checks the partition's check catches 28 of 30 over all modules and 18 of 20 in
+control logic, and passes (survivors 8, 13, 101 and 102). The top's check, on its own draw
+for the same RTL, passes at 27 of 30 and 17 of 20, against 26 of 30 and 17 of 20 with the
+previous bench. The second age order phase also catches the top's mutant 4, the age bit of
+read entry 14 against write entry 5 of channel 4 held at 0: "WR bank 8 to line 003a92ec
+(channel 4 bank 8 row 3a9 column 29) at cycle 12523, but the oldest request in the channel is
+the write of line 003a91e4 (channel 4 bank 4 row 3a9 column 28)". The top's survivors are now
+7, 9 and 19 over all modules and 92, 108 and 109 in control logic.
 
 Running
 -------
