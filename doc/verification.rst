@@ -436,12 +436,37 @@ pclk cycle later, so that check depends on the run's phase. It passes on commit 
 
 The write-data hold check, the age cap check and the second age order phase were added later
 (see Partition survivors on the aged batches). All eighteen runs and both depth-32 runs pass
-with them in the four-state simulator, all eighteen also from random starts 1 and 2, and
-workload and counterexamples with ``+seed`` 2 to 4. Workload grew from 10,633 to 12,008 cycles
+with them in the four-state simulator, and workload and counterexamples with ``+seed`` 2 to 4.
+From random starts the workload run fails, which is listed below as a miss. Workload grew from 10,633 to 12,008 cycles
 and counterexamples from 26,181 to 27,431, so the twelve sign-off runs simulate 91,272 cycles
 against 88,647. In the command's mutant model without a mutant, three passes in turns with the
 previous bench took 17.4 to 19.8 s of CPU time together against 17.2 to 22.0 s, at a load
 average of 6 to 7, so the difference is within the machine's noise.
+
+Miss: the second age order phase from random starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's gate-level check (run 021) fails the workload run on the synthesized
+and the final netlists of both levels, from random starts 1 to 3 and all ones, and passes it
+from all zeros. Verilator on the RTL, with ``+verilator+rand+reset+2``, fails it the same way
+from starts 2 and 3 and passes from start 1. Each failure is in the second age order phase, in
+all four channels of the phase, for example::
+
+  DRAM channel 4: WR bank 8 to line 003a92ec (channel 4 bank 8 row 3a9 column 29) at cycle
+  11669, but the oldest request in the channel is the write of line 003a91e4 (channel 4 bank 4
+  row 3a9 column 28)
+
+The start state changes the run's timeline from about cycle 1,000 on, which unreset registers
+cause was not traced. In the failing phase a forced refresh of bank 2 comes at cycle 11631 with
+eight owed, and the scheduler goes on through banks 3 to 7. Its PRE of bank 4 at cycle 11664,
+ahead of bank 4's REFPB, closes row 3a9 under the oldest write of the channel while the DRAM
+model counts six refreshes owed, so that refresh is not forced, and the writes of bank 8 go
+first. The specification places no refresh outside a drain until one is forced, and inside a
+drain keeps a row with queued write hits open against any PRE but an aged entry's or a forced
+refresh's (Scheduling, "Refresh count" and "Row-hit protection"). The PRE therefore looks like
+a scheduler defect, either a refresh placed outside a drain or a write hit left unprotected in
+one. Which of the two was not found, and the RTL is unchanged. The run stays in the bench as it
+is, so the partition's and the top's gate-level checks fail.
 
 The figures below are those of earlier versions of the bench and RTL.
 

@@ -15,45 +15,49 @@ interface on the bottom edge, and the three M6 bands kept free for the top's spi
 
 ![The routed top](doc/images/ersatz_dmc.png)
 
-*The top after its final stage (run 019): the west strip with the AXI and APB logic, the two
+*The top after its final stage (run 021): the west strip with the AXI and APB logic, the two
 rows of partitions, and the memory band between them with the reorder buffer's banks below the
 write buffer's.*
 
 ## Status
 
-Nothing is signed off. The RTL changed after its freeze for the defects listed in the
-specification (RTL freeze), at commits cbf3490 to 7ed4fc9. All eighteen testbench runs pass on
-it, and so do smoke and queue_depth with both queues at 32 entries. Figures from earlier runs
-below are of the RTL before that change, as marked.
+Nothing is signed off. Figures below come from run 021: both levels laid out from commit
+17e6826 (RTL of commit 7ed4fc9) and judged by the sign-off command with the bench of commit
+362dbc8, unless a row names another run.
 
-- Closed on the new RTL: the sign-off command's lock, design, bench, coverage and mutant checks
-  of the top; 25 checks of the partition's whole run (run 020), setup +92.1 ps and hold +5.8 ps.
-- Open on the new RTL (run 020): the partition's mutant check catches 25 of 30 against 85%, and
-  its record check fails because the figures moved with the RTL. The top was laid out again but
-  its flow reads -28.7 ps of setup at SS and 32 slew violations, and it was not judged by the
-  sign-off command. The checks listed for run 019 below were passes on the earlier RTL only.
-- Open from run 019 (earlier RTL): size (81,245 cells against 54,000), ir (2.39% and 2.41%
-  against 2%; 2.10% and 2.06% with the register files' denser straps, run 020's trial),
-  electrical (one pin 3.8 ps over its slew limit), routing (rule pass not ended), throughput
-  (43.21 GB/s against 115.0; 40.17 GB/s on the new RTL). The 'tool:' rows for sdc, constrained
-  and exceptions stand.
+- Partition, whole run: 25 checks pass, among them slack (+92.1 ps setup at SS, +5.8 ps hold at
+  FF), electrical, ir, drc, lvs, crossings, mutants (28 of 30, 18 of 20) and the constraint
+  checks; record renewed. It fails gatesim: the workload run's second age order phase fails
+  from random start states, a miss of the scheduler that is listed in
+  [doc/verification.rst](doc/verification.rst) (Results) and not mended.
+- Top, by groups (no whole run): structure, equiv, crossings, lvs, placement, grid, macros,
+  power, parasitics, slack (+110.8 ps setup at SS, +8.1 ps hold at FF), corners, electrical,
+  ir (1.92% on VDD, 1.57% on VSS), routing, lock, design, rtl, bench, coverage and mutants (27
+  of 30, 17 of 20) pass. Gatesim fails with the same miss. The project's own checks pass.
+- Open at the top: size (81,360 cells against 54,000), throughput (39.84 GB/s against 115.0,
+  a goal that misstates the requirements' peak as a sustained figure), and levels, which waits
+  for the partition's whole run to pass. The 'tool:' rows for sdc, constrained, exceptions and
+  clocks stand: the command's constraint audit of the routed top takes about two hours a mode,
+  one mode after the other, longer than a session.
+- Weaknesses found by reasoning: port_run still gates the AXI output registers straight from
+  its synchronizer, and the sign-off crossings check does not judge reset-domain crossings.
 
 ## Targets
 
 | target | limit | measured |
 |---|---|---|
-| partition setup and hold, both modes, SS/TT/FF | met | +65.7 ps setup at SS, +5.3 ps hold at FF (sign-off command, runs 011 and 018) |
-| top setup and hold, both modes, SS/TT/FF | met | sign-off command: +64.7 ps setup (func SS), +7.0 ps hold (FF) on run 019's layout; flow's extraction +50.5 ps and +7.1 ps (run 019) |
-| flat timing across the hierarchy, paths between registers | met | +62.3 ps setup (func, SS), +5.3 ps hold (FF), both modes and three corners, command's parasitics (run 019) |
-| clk_mc insertion / skew across the block | 595 ps / 100 ps | 505.0 ps, 79.8 ps (own check on run 019's layout, command's parasitics) |
-| clk_dfi insertion / skew per partition | 714 ps / 80 ps | 483.8 ps across the block, 10.8 ps (run 019) |
-| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.21% (run 018), top 9.33% (run 019) |
-| SLVT share of cells | 32% | partition 4.60% (run 018), top 12.48%, whole block 7.00% (run 019) |
-| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.36% (run 011); top 2.39% on VDD, 2.41% on VSS, at the two register files of the byte enables (run 019; 4.12% in run 018) |
-| sustained throughput (workload run) | 115.0 GB/s | 43.21 GB/s (testbench, `+test=workload`, commit 278fe8e) |
-| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,245 (sign-off's count in runs 015 and 018, RTL of commit 278fe8e) |
-| partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 33,444 (runs 011 and 018) |
-| mutants caught, all modules / control logic | 85% / 70% | top 29 of 30 / 19 of 20; partition 28 of 30 / 18 of 20 (sign-off command on the bench of commit 300a9ec, run 018) |
+| partition setup and hold, both modes, SS/TT/FF | met | +92.1 ps setup at SS, +5.8 ps hold at FF (sign-off command, run 021) |
+| top setup and hold, both modes, SS/TT/FF | met | sign-off command: +110.8 ps setup (func SS), +8.1 ps hold (FF); flow's extraction +90.0 ps and +9.2 ps (run 021) |
+| flat timing across the hierarchy, paths between registers | met | +84.6 ps setup (func, SS), +5.8 ps hold (FF), both modes and three corners, command's parasitics (run 021) |
+| clk_mc insertion / skew across the block | 595 ps / 100 ps | 568.9 ps, 66.6 ps (own check on run 021's layout, command's parasitics) |
+| clk_dfi insertion / skew per partition | 714 ps / 80 ps | 559.4 ps across the block, 8.2 ps (run 021) |
+| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.37%, top 8.33% (run 021) |
+| SLVT share of cells | 32% | partition 5.05%, top 13.13%, whole block 7.37% (run 021) |
+| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.49% and 0.58% on its two rails; top 1.92% on VDD, 1.57% on VSS (run 021) |
+| sustained throughput (workload run) | 115.0 GB/s | 39.84 GB/s (sign-off command's bench, run 021) |
+| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,360 (sign-off's count, run 021) |
+| partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 35,946 (run 021) |
+| mutants caught, all modules / control logic | 85% / 70% | top 27 of 30 / 17 of 20; partition 28 of 30 / 18 of 20 (run 021) |
 
 ## Use
 
@@ -64,9 +68,10 @@ The test command, which CI runs:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
 partition's flow through global placement and scan stitching with its floorplan and scan
 checks, the equivalence of that netlist with the RTL, and the early constraint checks of both
-levels. It passed in 26 minutes on 15 cores (beside other runs), in a fresh clone with an empty
-HOME, on commit 52012b2; the later commits change records only. The bench last changed in
-commit 300a9ec.
+levels, and the bench runs beyond the command's twelve. It passed in 26 minutes on 15 cores
+(beside other runs), in a fresh clone with an empty HOME, on commit 52012b2. The bench changed
+since, last in commit 362dbc8, on which its parts (the command's function checks of both levels,
+`make bench`, `make bench-depth32`) passed one by one; `make ci` as a whole was not run on it.
 
 Other targets:
 
