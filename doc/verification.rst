@@ -464,12 +464,14 @@ model counts six refreshes owed, so that refresh is not forced, and the writes o
 first. The specification places no refresh outside a drain until one is forced, and inside a
 drain keeps a row with queued write hits open against any PRE but an aged entry's or a forced
 refresh's (Scheduling, "Refresh count" and "Row-hit protection"). The PRE therefore looks like
-a scheduler defect. Reading rtl/channel/command_scheduler.v (REFRESH) gives a likely cause,
-not confirmed in simulation: a refresh is placed whenever writes are served and one is owed
+a scheduler defect. Reading rtl/channel/command_scheduler.v (REFRESH) gives the cause: a refresh is placed whenever writes are served and one is owed
 (``drain_window``, which holds whenever no read waits and a write does), but the refresh's PRE
 is held back by queued write hits only under ``drain`` itself (``hit_pending``). In the phase
 no read waits once the stream has issued, so the refresh closes bank 4's row under its queued
-write hit. The RTL is unchanged. The run stays in the bench as it is, so the partition's and
+write hit. A copy of the RTL that prints these terms whenever an unforced refresh closes a row
+(outside the project) showed, from random start 2, bank 4's PRE with ``drain`` 0,
+``drain_window`` 1, queued write hits in banks 4 and 8, no read hits and six refreshes owed.
+The RTL is unchanged. The run stays in the bench as it is, so the partition's and
 the top's gate-level checks fail.
 
 The figures below are those of earlier versions of the bench and RTL.
