@@ -80,6 +80,7 @@ layout::
   PASS  ir: 1.92% on VDD (13.5 mV), 1.57% on VSS (its pending row is removed)
 
   PASS  power (169.3 mW), macros (15 of 15)
+  PASS  drc (402 of the die's 2,006 windows)
   PASS  routing (its pending row is removed)
   PASS  lock, design, rtl, bench, coverage, mutants (27 of 30, 17 of 20)
   OPEN  size (81,360 cells against 54,000), goals (39.84 GB/s against 115.0)
@@ -105,8 +106,9 @@ write-data hold check, the age cap check and the second age order phase::
           line 003a91e4 (channel 4 bank 4 row 3a9 column 28)
 
 The new phase fails from random start states on the RTL too (Verilator,
-starts 2 and 3). A refresh that the DRAM model does not count as forced
-closes the row under the channel's oldest write (Verification, Results).
+starts 2 and 3). A refresh that is not forced, placed while writes are
+served outside a drain, closes the row under the channel's oldest write,
+whose queued hit protects it only inside a drain (Verification, Results).
 The run stays in the bench as it is and the RTL is unchanged, so gatesim
 fails at both levels. runs/signoff.csv now holds this run's partition
 figures (setup +92.1 ps, 35,946 cells).

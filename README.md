@@ -27,12 +27,13 @@ Nothing is signed off. Figures below come from run 021: both levels laid out fro
 
 - Partition, whole run: 25 checks pass, among them slack (+92.1 ps setup at SS, +5.8 ps hold at
   FF), electrical, ir, drc, lvs, crossings, mutants (28 of 30, 18 of 20) and the constraint
-  checks; record renewed. It fails gatesim: the workload run's second age order phase fails
-  from random start states, a miss of the scheduler that is listed in
+  checks; record renewed. It fails gatesim: from random start states the workload run's
+  second age order phase finds a scheduler defect, a refresh placed while writes are served
+  outside a drain closing a row under a queued write hit. It is listed in
   [doc/verification.rst](doc/verification.rst) (Results) and not mended.
 - Top, by groups (no whole run): structure, equiv, crossings, lvs, placement, grid, macros,
   power, parasitics, slack (+110.8 ps setup at SS, +8.1 ps hold at FF), corners, electrical,
-  ir (1.92% on VDD, 1.57% on VSS), routing, lock, design, rtl, bench, coverage and mutants (27
+  ir (1.92% on VDD, 1.57% on VSS), drc (402 windows), routing, lock, design, rtl, bench, coverage and mutants (27
   of 30, 17 of 20) pass. Gatesim fails with the same miss. The project's own checks pass.
 - Open at the top: size (81,360 cells against 54,000), throughput (39.84 GB/s against 115.0,
   a goal that misstates the requirements' peak as a sustained figure), and levels, which waits
