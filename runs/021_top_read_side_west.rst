@@ -132,7 +132,12 @@ Not run or not ended
 --------------------
 
 The constraint audits of the routed top were tried again with the sign-off
-command's version 1.6d. The func SS audit went through 1,585 of 6,429 ports
-in 33 minutes, the rate of run 016, and the command runs the audits of the
-two modes one after the other, so sdc, constrained, exceptions and clocks
-could not end within this session. Their rows stay open.
+command's version 1.6d (``--only sdc,constrained,exceptions -j 2``, from
+16:32). The func SS audit went through 1,585 of 6,429 ports in 33 minutes,
+the rate of run 016, made a second pass over the ports and ended at 19:05.
+Only then did the shift audit begin, so sdc, constrained, exceptions and
+clocks could not end within this session, and the run was stopped. Their
+'tool:' rows stay, with clocks added. The top's whole run was not made.
+
+CI (``make ci``) passed in 13 minutes 51 seconds in a fresh clone with an
+empty HOME on commit bcd562d.

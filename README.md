@@ -38,8 +38,8 @@ Nothing is signed off. Figures below come from run 021: both levels laid out fro
 - Open at the top: size (81,360 cells against 54,000), throughput (39.84 GB/s against 115.0,
   a goal that misstates the requirements' peak as a sustained figure), and levels, which waits
   for the partition's whole run to pass. The 'tool:' rows for sdc, constrained, exceptions and
-  clocks stand: the command's constraint audit of the routed top takes about two hours a mode,
-  one mode after the other, longer than a session.
+  clocks stand: the command's constraint audit of the routed top took 2 hours 33 minutes for
+  func SS alone, and the command audits the modes one after the other, longer than a session.
 - Weaknesses found by reasoning: port_run still gates the AXI output registers straight from
   its synchronizer, and the sign-off crossings check does not judge reset-domain crossings.
 
@@ -69,10 +69,9 @@ The test command, which CI runs:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
 partition's flow through global placement and scan stitching with its floorplan and scan
 checks, the equivalence of that netlist with the RTL, and the early constraint checks of both
-levels, and the bench runs beyond the command's twelve. It passed in 26 minutes on 15 cores
-(beside other runs), in a fresh clone with an empty HOME, on commit 52012b2. The bench changed
-since, last in commit 362dbc8, on which its parts (the command's function checks of both levels,
-`make bench`, `make bench-depth32`) passed one by one; `make ci` as a whole was not run on it.
+levels, and the bench runs beyond the command's twelve. It passed in 14 minutes on 15 cores
+(beside other runs), in a fresh clone with an empty HOME, on commit bcd562d; the later commits
+change records only.
 
 Other targets:
 
