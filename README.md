@@ -33,8 +33,9 @@ Nothing is signed off. Figures below come from run 021: both levels laid out fro
   [doc/verification.rst](doc/verification.rst) (Results) and not mended.
 - Top, by groups (no whole run): structure, equiv, crossings, lvs, placement, grid, macros,
   power, parasitics, slack (+110.8 ps setup at SS, +8.1 ps hold at FF), corners, electrical,
-  ir (1.92% on VDD, 1.57% on VSS), drc (402 windows), routing, lock, design, rtl, bench, coverage and mutants (27
-  of 30, 17 of 20) pass. Gatesim fails with the same miss. The project's own checks pass.
+  ir (1.92% on VDD, 1.57% on VSS), drc (402 windows), routing, lock, design, rtl, bench,
+  coverage and mutants (27 of 30, 17 of 20) pass. Gatesim fails with the same miss. The
+  project's own checks pass.
 - Open at the top: size (81,360 cells against 54,000), throughput (39.84 GB/s against 115.0,
   a goal that misstates the requirements' peak as a sustained figure), and levels, which waits
   for the partition's whole run to pass. The 'tool:' rows for sdc, constrained, exceptions and
