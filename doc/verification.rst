@@ -471,8 +471,14 @@ no read waits once the stream has issued, so the refresh closes bank 4's row und
 write hit. A copy of the RTL that prints these terms whenever an unforced refresh closes a row
 (outside the project) showed, from random start 2, bank 4's PRE with ``drain`` 0,
 ``drain_window`` 1, queued write hits in banks 4 and 8, no read hits and six refreshes owed.
-The RTL is unchanged. The run stays in the bench as it is, so the partition's and
-the top's gate-level checks fail.
+Two mends were tried on copies of the RTL outside the project, in Verilator. Placing refreshes
+under ``drain`` alone fails the refresh run ("39 refreshes were forced although write drains
+came often") and copy_bypass. Holding the refresh's PRE back by the write hits as well while
+``drain_window`` holds passes all eighteen runs and read_priority from all zeros and from random
+starts 1 to 3,
+with the workload run at 39.84 GB/s from zeros. The RTL is unchanged, since a mend needs new
+layouts and sign-off of both levels. The run stays in the bench as it is, so the partition's
+and the top's gate-level checks fail.
 
 The figures below are those of earlier versions of the bench and RTL.
 
