@@ -475,8 +475,7 @@ Two mends were tried on copies of the RTL outside the project, in Verilator. Pla
 under ``drain`` alone fails the refresh run ("39 refreshes were forced although write drains
 came often") and copy_bypass. Holding the refresh's PRE back by the write hits as well while
 ``drain_window`` holds passes all eighteen runs and read_priority from all zeros and from random
-starts 1 to 3,
-with the workload run at 39.84 GB/s from zeros. The RTL is unchanged, since a mend needs new
+starts 1 to 3, with the workload run at 39.84 GB/s from zeros. The RTL is unchanged, since a mend needs new
 layouts and sign-off of both levels. The run stays in the bench as it is, so the partition's
 and the top's gate-level checks fail.
 
