@@ -236,9 +236,9 @@ rst_mc_n
   partition is reset to the first command of the recovery.
 * Every queued or in-flight transaction is dropped, and the write and reorder buffers are empty
   after the release. No B or R response is ever sent for a transaction accepted before the reset.
-* The APB registers keep their values. Their clk_mc copy is invalid from the assertion and is
-  reloaded after the release. STATUS reads 0 while the copy is invalid and 1 once the reload has
-  landed.
+* The APB registers keep their values. Their clk_mc copy stays valid through the 96 cycles, is
+  invalid once the clk_mc logic is reset, and is reloaded after the release. STATUS reads 0
+  while the copy is invalid and 1 once the reload has landed.
 * After the release each channel recovers: it waits for the reloaded copy, then treats every
   bank as open and every timer as just started, waits the largest of T_RAS, T_WR, T_RTP and
   T_RFCPB, issues PREA, and then issues eight REFPB, one to each of banks 0 to 7, before it serves
