@@ -206,8 +206,8 @@ the APB registers, and their names are those of the register table in Interfaces
   forced at 8. Outside a drain no refresh is placed until one is forced.
 * Row-hit protection. A registered hit-pending flag per bank blocks an ordinary PRE while queued
   hits to the open row remain. The flag counts hits of the current direction only: reads
-  outside a drain and writes inside one. Only an entry past the age cap or a forced refresh
-  overrides it.
+  outside a drain and writes inside one, the drain when no read is waiting included. Only an
+  entry past the age cap or a forced refresh overrides it.
 
 The row-hit protection closes a hole in plain first-ready picking. Column commands can issue
 only one cycle in four, so in the other three cycles a younger miss's PRE is often the oldest
@@ -749,8 +749,9 @@ Open points
   when any bank group's part of the queue is full. Without that rule such a stream would never
   reach ``WR_HIGH`` at the reset values.
 * The hit-pending flag of a bank counts queued hits of the current direction only: reads outside
-  a drain and writes inside one. A read held behind the flag therefore still counts as waiting,
-  and queued write hits never hold a read's PRE outside a drain.
-  If it does, the age cap bounds its wait.
+  a drain and writes inside one, also when writes drain because no read is waiting. A read held
+  behind the flag therefore still counts as waiting, and queued write hits never hold a read's
+  PRE outside a drain. A miss that the flag holds back waits at most until it passes the age
+  cap.
 * The write-data FIFO needs four lines, not the two first estimated, which adds about 1,150
   flip-flops to each partition.

@@ -315,9 +315,11 @@ module command_scheduler #(
   reg         senior_reads;
   reg         senior_writes;
 
-  // Only hits of the current direction hold a PRE back. A write hit outside a drain can wait
-  // for the next drain, and a read miss behind it would then wait for the age cap.
-  wire [15:0] hit_pending = drain ? write_hits : read_hits;
+  // Only hits of the direction being served hold a PRE back: writes in a drain and whenever no
+  // read is waiting, reads otherwise. A read hit would keep a row open for nothing while writes
+  // are served, and a write hit outside that state can wait for it.
+  wire        write_direction = drain | (write_class & write_waiting);
+  wire [15:0] hit_pending     = write_direction ? write_hits : read_hits;
 
   // The interval before the first tick is counted up from the release while the timing copy is
   // still on its way, and the remainder of the first interval is loaded when it lands.
