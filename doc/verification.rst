@@ -300,6 +300,27 @@ outstanding.
        competing RDs within 29 + 1 + T_RRD + T_RTP + T_RP + T_RCD + 12, none left closing and
        opening its row for 1,000 cycles, every request answered within 3,000 cycles of the
        traffic's end
+   * - write_hits
+     - also the end of the counterexamples run, after the read_priority cases. Channel 3 gets
+       writes alone, so it drains because no read is waiting. Each case starts with a
+       ``rst_mc_n`` reset once its T_REFIPB and AGE_CAP 255 have landed, and ``+cases=1`` or
+       ``2`` runs one case alone.
+
+       * Against a refresh, at T_REFIPB 100: a full-line write to row R of bank 8 and to row
+         R + 1 of banks 0, 1, 2, 4, 5, 6, 12, 13 and 14 while the recovery's refreshes are
+         paid ahead. At 11 x T_REFIPB, with three refreshes owed and the next for bank 8, a
+         hit W1 to bank 8, then nine hits to the other banks and a second hit W2 to bank 8
+         from both ports.
+       * Against a younger miss, at T_REFIPB 4095: the same rows opened, nine hits to the
+         other banks, a hit H to bank 8, and 18 cycles after H's AW a write M to row R + 7 of
+         bank 8.
+     - * W2's WR before any PRE of bank 8 that follows W1's WR, with no refresh forced and
+         W2's B at least 4 cycles before the earliest such PRE (W1's WR + T_WR).
+       * H's WR before M's PRE, and exactly one PRE and one ACT of bank 8 between H's AW and
+         M's WR.
+
+       A queued write hit keeps its row in such a drain (the specification, Scheduling,
+       "Row-hit protection").
 
 Allowances
 ----------

@@ -6,7 +6,7 @@ BENCH_DIR    = $(BUILD)/bench
 # The sign-off command takes the first twelve and no more; the others run from make and in CI
 BENCH_SIGNOFF_TESTS = smoke workload reset_mc reset_apb apb_update copy_latency hazards \
                       column_stream bursts refresh write_latency counterexamples
-BENCH_MORE_TESTS    = copy_bypass status_reset queue_depth age_cap raised_values least_values
+BENCH_MORE_TESTS    = copy_bypass status_reset queue_depth age_cap raised_values least_values write_hits
 BENCH_TESTS         = $(BENCH_SIGNOFF_TESTS) $(BENCH_MORE_TESTS)
 BENCH_PERIOD = +period_ns=1.111
 

@@ -264,6 +264,7 @@ module dmc_tb;
       "age_cap":       test_age_cap();
       "raised_values": test_raised_values();
       "least_values":  test_least_values();
+      "write_hits":    test_write_hits();
       default:         report_error({"unknown test ", test_name});
     endcase
     finish_run();
@@ -1938,6 +1939,249 @@ module dmc_tb;
     agents[1].read_limit = 1000;
   endtask
 
+  // WRITE HITS
+  // Channel 3 gets writes alone, so every write is served in a drain that starts because no read is waiting. Writes are
+  // then the current direction, and a queued write hit keeps its row open against every PRE but that of an entry past
+  // the age cap or of a forced refresh. Bank 8 holds row R and nine banks of the other groups hold row R + 1. Hits to
+  // those nine issue four cycles apart and keep a later hit to bank 8 queued for longer than T_WR. They take three
+  // entries of each other group's share of the write queue, so no group is full.
+  localparam int WRITE_HIT_CHANNEL = 3;
+  localparam int WRITE_HIT_ROW = 18'h2C0;
+
+  longint hit_bank_pre[$];                // PRE and ACT cycles of bank 8 while watched
+  longint hit_bank_act[$];
+  bit     hit_bank_watched;
+
+  // Row R of bank 8 for index 0, row R + 1 of banks 0, 1, 2, 4, 5, 6, 12, 13 and 14 for 1 to 9
+  function automatic line_t write_hit_line(int index, int column);
+    int banks[10] = '{8, 0, 1, 2, 4, 5, 6, 12, 13, 14};
+    return line_at(WRITE_HIT_CHANNEL, banks[index], index == 0 ? WRITE_HIT_ROW : WRITE_HIT_ROW + 1, column);
+  endfunction
+
+  task automatic open_hit_rows(int column);
+    axi_burst writes[10];
+    foreach (writes[index]) writes[index] = write_line(index % 2, 80 + index, write_hit_line(index, column));
+    foreach (writes[index]) wait_write(writes[index]);
+    wait_written();
+  endtask
+
+  // Set-up: no bank has had a PRE since its row was written
+  task automatic check_rows_open(string name, int column);
+    line_t line;
+    for (int index = 0; index < 10; index++) begin
+      line = write_hit_line(index, column);
+      if (!dram_last_wr.exists(line) || dram_last_pre[WRITE_HIT_CHANNEL][bank_of(line)] > dram_last_wr[line]) begin
+        report_error($sformatf("%s, set-up: the row of %s is not open", name, line_text(line)));
+      end
+    end
+  endtask
+
+  task automatic watch_hit_bank();
+    longint pre = dram_last_pre[WRITE_HIT_CHANNEL][8];
+    longint act = dram_last_act[WRITE_HIT_CHANNEL][8];
+    hit_bank_pre.delete();
+    hit_bank_act.delete();
+    while (hit_bank_watched) begin
+      @(posedge clk_mc);
+      if (dram_last_pre[WRITE_HIT_CHANNEL][8] != pre) begin
+        pre = dram_last_pre[WRITE_HIT_CHANNEL][8];
+        hit_bank_pre.push_back(pre);
+      end
+      if (dram_last_act[WRITE_HIT_CHANNEL][8] != act) begin
+        act = dram_last_act[WRITE_HIT_CHANNEL][8];
+        hit_bank_act.push_back(act);
+      end
+    end
+  endtask
+
+  task automatic start_hit_watch();
+    hit_bank_watched = 1;
+    fork
+      watch_hit_bank();
+    join_none
+  endtask
+
+  task automatic stop_hit_watch();
+    hit_bank_watched = 0;
+    wait_cycles(2);
+  endtask
+
+  // Commands of bank 8 after one cycle and before another
+  function automatic int count_between(longint times[$], longint earliest, longint latest);
+    int count = 0;
+    foreach (times[index]) begin
+      if (times[index] > earliest && times[index] < latest) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_after(longint times[$], longint after);
+    foreach (times[index]) begin
+      if (times[index] > after) return times[index];
+    end
+    return -1;
+  endfunction
+
+  task automatic test_write_hits();
+    bit [1:0] chosen;
+    cycle_limit = 8000;
+    power_on_reset();
+    if (!$value$plusargs("cases=%h", chosen)) chosen = '1;
+    write_hit_cases(chosen);
+  endtask
+
+  // Refreshes fall due every T_REFIPB cycles from a release of rst_mc_n, so each case resets the design once its own
+  // T_REFIPB has landed. The count then starts from the recovery's eight REFPBs, and the next one goes to bank 8.
+  task automatic restart_refresh_count(int interval);
+    set_register(T_REFIPB, interval);
+    set_register(AGE_CAP, 255);
+    wait_landed();
+    assert_mc_reset();
+    wait_cycles(RESET_CYCLES);
+    release_mc_reset();
+  endtask
+
+  // The sign-off configuration allows twelve runs, so the counterexamples run also ends with these cases
+  task automatic write_hit_cases(bit [1:0] chosen);
+    if (chosen[0]) write_hit_against_refresh();
+    if (chosen[1]) write_hit_against_miss();
+    set_register(T_REFIPB, REGISTER_RESET[T_REFIPB]);
+    set_register(AGE_CAP, REGISTER_RESET[AGE_CAP]);
+    wait_landed();
+  endtask
+
+  // W1 and W2 hit bank 8, with nine hits to the other banks between them, while three refreshes are owed, none is
+  // forced and the next REFPB goes to bank 8. W2 is queued before T_WR has passed after W1's WR, so the PRE for that
+  // REFPB must wait for W2's WR. At T_REFIPB 100 the rows are opened while the recovery's eight refreshes are still
+  // paid ahead, before 8 x T_REFIPB, and at 11 x T_REFIPB three are owed.
+  task automatic write_hit_against_refresh();
+    axi_burst first;
+    axi_burst second;
+    line_t    first_line;
+    line_t    second_line;
+    longint   start;
+    longint   first_wr;
+    longint   second_wr;
+    longint   closed;
+    longint   interval;
+    int       write_recovery;
+    int       forced;
+    restart_refresh_count(100);
+    interval = config_mirror.in_force(T_REFIPB, cycle);
+    write_recovery = config_mirror.in_force(T_WR, cycle);
+
+    open_hit_rows(0);
+    if (cycle > mc_release_cycle + 8 * interval) begin
+      report_error($sformatf("write hit against a refresh, set-up: the rows were open only %0d cycles after the release",
+                             cycle - mc_release_cycle));
+    end
+    while (cycle < mc_release_cycle + 11 * interval) @(posedge clk_mc);
+    check_rows_open("write hit against a refresh", 0);
+
+    // W1, then nine hits and W2 from both ports at once
+    forced = stats[WRITE_HIT_CHANNEL].forced_refreshes;
+    first_line = write_hit_line(0, 1);
+    second_line = write_hit_line(0, 2);
+    start = cycle;
+    start_hit_watch();
+    first = write_line(0, 90, first_line);
+    for (int index = 1; index < 10; index++) void'(write_line(index % 2, 90 + index, write_hit_line(index, 1)));
+    second = write_line(0, 100, second_line);
+    wait_first_wr(first_line, start, 2000, first_wr);
+    wait_first_wr(second_line, start, 2000, second_wr);
+    stop_hit_watch();
+    wait_idle();
+    if (first_wr < 0 || second_wr < 0) begin
+      report_error($sformatf("write hit against a refresh: W1 or W2 has no WR within 2000 cycles (cycles %0d and %0d)",
+                             first_wr, second_wr));
+      drain_and_check();
+      return;
+    end
+
+    $display("write hits: W1's WR at cycle %0d, W2's at cycle %0d, %0d cycles after its AW, %0d PRE of bank 8 between them",
+             first_wr, second_wr, second_wr - second.handshake_cycle, count_between(hit_bank_pre, first_wr, second_wr));
+    if (second.b_cycle + 4 > first_wr + write_recovery) begin
+      report_error($sformatf("write hit against a refresh, set-up: W2's B at cycle %0d is too late to hold the PRE after W1's WR at cycle %0d",
+                             second.b_cycle, first_wr));
+    end
+    if (stats[WRITE_HIT_CHANNEL].forced_refreshes != forced) begin
+      report_error("write hit against a refresh, set-up: a refresh was forced during the case");
+    end
+    closed = first_after(hit_bank_pre, first_wr);
+    if (closed >= 0 && closed < second_wr) begin
+      report_error($sformatf("write hit against a refresh: PRE of bank 8 at cycle %0d, %0d cycles after W1's WR, closed row %0h while W2 (%s, B at cycle %0d) was queued in a drain with no read waiting and no refresh forced. W2's WR came at cycle %0d, %0d cycles after its AW",
+                             closed, closed - first_wr, WRITE_HIT_ROW, line_text(second_line), second.b_cycle, second_wr,
+                             second_wr - second.handshake_cycle));
+    end
+    drain_and_check();
+  endtask
+
+  // H hits bank 8 behind nine hits to the other banks, and M, a miss to row R + 7 of bank 8, has its AW handshake 18
+  // cycles after H's, while H still waits for the nine. H is the older entry and a hit of the current direction, so
+  // M's PRE waits for H's WR, and bank 8 gets exactly one PRE and one ACT for M. After a reset at T_REFIPB 4095 the
+  // recovery's refreshes are paid ahead for the whole case.
+  task automatic write_hit_against_miss();
+    axi_burst hit;
+    axi_burst miss;
+    line_t    hit_target;
+    line_t    miss_target;
+    longint   start;
+    longint   hit_wr;
+    longint   miss_wr;
+    longint   closed;
+    int       precharges;
+    int       activates;
+    restart_refresh_count(4095);
+    open_hit_rows(3);
+    check_rows_open("write hit against a younger miss", 3);
+
+    hit_target = write_hit_line(0, 4);
+    miss_target = line_at(WRITE_HIT_CHANNEL, 8, WRITE_HIT_ROW + 7, 0);
+    start = cycle;
+    start_hit_watch();
+    for (int index = 1; index < 10; index++) void'(write_line(index % 2, 80 + index, write_hit_line(index, 4)));
+    hit = write_line(0, 90, hit_target);
+
+    // An AW is driven on the next falling edge and completes on the rising edge after it. The short delay lets the
+    // cycle count settle after each edge.
+    while (hit.handshake_cycle < 0) @(posedge clk_mc);
+    while (cycle < hit.handshake_cycle + 17) begin
+      @(posedge clk_mc);
+      #0.1;
+    end
+    miss = write_line(0, 91, miss_target);
+    wait_first_wr(hit_target, start, 2000, hit_wr);
+    wait_first_wr(miss_target, start, 2000, miss_wr);
+    stop_hit_watch();
+    wait_idle();
+    if (hit_wr < 0 || miss_wr < 0) begin
+      report_error($sformatf("write hit against a younger miss: H or M has no WR within 2000 cycles (cycles %0d and %0d)",
+                             hit_wr, miss_wr));
+      drain_and_check();
+      return;
+    end
+
+    closed = first_after(hit_bank_pre, hit.handshake_cycle);
+    precharges = count_between(hit_bank_pre, hit.handshake_cycle, miss_wr);
+    activates = count_between(hit_bank_act, hit.handshake_cycle, miss_wr);
+    $display("write hits: H's AW at cycle %0d and WR at %0d, M's AW at %0d and WR at %0d, %0d PRE and %0d ACT of bank 8 between",
+             hit.handshake_cycle, hit_wr, miss.handshake_cycle, miss_wr, precharges, activates);
+    if (hit.b_cycle >= miss.handshake_cycle || miss.b_cycle >= hit_wr) begin
+      report_error($sformatf("write hit against a younger miss, set-up: M (AW %0d, B %0d) was not queued behind H (B %0d, WR %0d)",
+                             miss.handshake_cycle, miss.b_cycle, hit.b_cycle, hit_wr));
+    end
+    if (closed >= 0 && closed < hit_wr) begin
+      report_error($sformatf("write hit against a younger miss: PRE of bank 8 at cycle %0d for M (%s, AW at cycle %0d) closed row %0h while the older write hit H (%s) was queued. H's WR came at cycle %0d",
+                             closed, line_text(miss_target), miss.handshake_cycle, WRITE_HIT_ROW, line_text(hit_target),
+                             hit_wr));
+    end
+    if (precharges != 1 || activates != 1) begin
+      report_error($sformatf("write hit against a younger miss: bank 8 got %0d PRE and %0d ACT between H's AW and M's WR at cycle %0d, where M needs one of each",
+                             precharges, activates, miss_wr));
+    end
+    drain_and_check();
+  endtask
+
   // MODEL COUNTEREXAMPLES
   // The cases of tests/cases/model_counterexamples.rst. Each case gets its own rows, so that line A starts from its
   // preset contents; channel, bank and column follow the document.
@@ -2479,6 +2723,7 @@ module dmc_tb;
     drain_and_check();
     if (!$value$plusargs("cases=%h", chosen)) read_priority_cases();
     drain_and_check();
+    if (!$value$plusargs("cases=%h", chosen)) write_hit_cases('1);
   endtask
 
 
