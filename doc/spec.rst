@@ -728,7 +728,9 @@ needs a reason from a report, a review or a failing test, and names it. Commits 
 age_cap, raised_values and least_values runs show (Verification, Checks): the copy bypass
 after a launch, the write credits at a depth of 32, the age cap, the bank timers against raised
 and least values, STATUS during a clk_mc reset, and the synchronized resets in synchronous
-use. The outlines stay as they were:
+use. Commit 31bfa38 keys the hit-pending flag on the direction being served, for the defect
+that the write_hits run shows and the workload run from random start states. The outlines stay
+as they were:
 
 ============= ======================================= ===========================================
 level         die                                     core

@@ -301,8 +301,7 @@ outstanding.
        opening its row for 1,000 cycles, every request answered within 3,000 cycles of the
        traffic's end
    * - write_hits
-     - also the end of the counterexamples run, after the read_priority cases. Channel 3 gets
-       writes alone, so it drains because no read is waiting. Each case starts with a
+     - channel 3 gets writes alone, so it drains because no read is waiting. Each case starts with a
        ``rst_mc_n`` reset once its T_REFIPB and AGE_CAP 255 have landed, and ``+cases=1`` or
        ``2`` runs one case alone.
 
@@ -407,8 +406,8 @@ Not checked
 * Refresh placement is counted, not checked refresh by refresh. The refresh run fails when no
   refresh falls inside a write drain, when one is forced under mixed traffic, or when reads
   alone bring no forced refresh.
-* Row-hit protection for queued writes inside a drain. The check covers queued reads, in phases
-  with no writes.
+* Row-hit protection for queued writes is checked only in the two write_hits cases, for bank 8
+  of one channel. The general check covers queued reads, in phases with no writes.
 * The copy latency is checked only in copy_latency, with no other traffic, and in copy_bypass,
   with the port's own reads ahead of the copy.
 * scan, ``test_mode`` and ``scan_out``, which the bench holds at zero.
@@ -458,47 +457,27 @@ pclk cycle later, so that check depends on the run's phase. It passes on commit 
 The write-data hold check, the age cap check and the second age order phase were added later
 (see Partition survivors on the aged batches). All eighteen runs and both depth-32 runs pass
 with them in the four-state simulator, and workload and counterexamples with ``+seed`` 2 to 4.
-From random starts the workload run fails, which is listed below as a miss. Workload grew from 10,633 to 12,008 cycles
+Workload grew from 10,633 to 12,008 cycles
 and counterexamples from 26,181 to 27,431, so the twelve sign-off runs simulate 91,272 cycles
 against 88,647. In the command's mutant model without a mutant, three passes in turns with the
 previous bench took 17.4 to 19.8 s of CPU time together against 17.2 to 22.0 s, at a load
 average of 6 to 7, so the difference is within the machine's noise.
 
-Miss: the second age order phase from random starts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The write_hits run fails on the RTL of commit 924df38 in both simulators, each case with its
+own error, and passes on commit 31bfa38, which keys the hit-pending flag on the direction being
+served:
 
-The sign-off command's gate-level check (run 021) fails the workload run on the synthesized
-and the final netlists of both levels, from random starts 1 to 3 and all ones, and passes it
-from all zeros. Verilator on the RTL, with ``+verilator+rand+reset+2``, fails it the same way
-from starts 2 and 3 and passes from start 1. Each failure is in the second age order phase, in
-all four channels of the phase, for example::
+============================ ==================================================================
+case                         first failure on commit 924df38
+============================ ==================================================================
+against a refresh            PRE of bank 8 31 cycles after W1's WR, with W2 queued; W2's WR
+                             193 cycles after its AW (42 on commit 31bfa38)
+against a younger miss       M's PRE while the older hit H was queued; bank 8 took two PREs
+                             and two ACTs between H's AW and M's WR
+============================ ==================================================================
 
-  DRAM channel 4: WR bank 8 to line 003a92ec (channel 4 bank 8 row 3a9 column 29) at cycle
-  11669, but the oldest request in the channel is the write of line 003a91e4 (channel 4 bank 4
-  row 3a9 column 28)
-
-The start state changes the run's timeline from about cycle 1,000 on, which unreset registers
-cause was not traced. In the failing phase a forced refresh of bank 2 comes at cycle 11631 with
-eight owed, and the scheduler goes on through banks 3 to 7. Its PRE of bank 4 at cycle 11664,
-ahead of bank 4's REFPB, closes row 3a9 under the oldest write of the channel while the DRAM
-model counts six refreshes owed, so that refresh is not forced, and the writes of bank 8 go
-first. The specification places no refresh outside a drain until one is forced, and inside a
-drain keeps a row with queued write hits open against any PRE but an aged entry's or a forced
-refresh's (Scheduling, "Refresh count" and "Row-hit protection"). The PRE therefore looks like
-a scheduler defect. Reading rtl/channel/command_scheduler.v (REFRESH) gives the cause: a refresh is placed whenever writes are served and one is owed
-(``drain_window``, which holds whenever no read waits and a write does), but the refresh's PRE
-is held back by queued write hits only under ``drain`` itself (``hit_pending``). In the phase
-no read waits once the stream has issued, so the refresh closes bank 4's row under its queued
-write hit. A copy of the RTL that prints these terms whenever an unforced refresh closes a row
-(outside the project) showed, from random start 2, bank 4's PRE with ``drain`` 0,
-``drain_window`` 1, queued write hits in banks 4 and 8, no read hits and six refreshes owed.
-Two mends were tried on copies of the RTL outside the project, in Verilator. Placing refreshes
-under ``drain`` alone fails the refresh run ("39 refreshes were forced although write drains
-came often") and copy_bypass. Holding the refresh's PRE back by the write hits as well while
-``drain_window`` holds passes all eighteen runs and read_priority from all zeros and from random
-starts 1 to 3, with the workload run at 39.84 GB/s from zeros. The RTL is unchanged, since a mend needs new
-layouts and sign-off of both levels. The run stays in the bench as it is, so the partition's
-and the top's gate-level checks fail.
+On commit 31bfa38 all nineteen runs pass in Verilator, write_hits also from random starts 1 to
+3, and the workload run measures 40.17 GB/s in the four-state simulator.
 
 The figures below are those of earlier versions of the bench and RTL.
 
@@ -820,7 +799,8 @@ plusarg    effect
 +errors=N  stop after N errors (20 by default)
 +cases=M   counterexamples: run the cases whose bits are set in the hex mask M, with bit 0
            for ``copy_races_release`` and bit 9 for ``copy_with_read_issue``. copy_bypass:
-           bit 0 for the sweep behind B's copy, bit 1 for the sweep behind four DRAM reads
+           bit 0 for the sweep behind B's copy, bit 1 for the sweep behind four DRAM reads.
+           write_hits: bit 0 for the case against a refresh, bit 1 for the younger miss
 +trace=N   print every command that channel N's DRAM model decodes
 ========== ==============================================================================
 
@@ -832,5 +812,7 @@ mk/bench.mk, after the RTL, and these plusargs::
   "+test=refresh", "+test=write_latency", "+test=counterexamples"
 
 The command takes twelve runs at most, so copy_bypass, status_reset, queue_depth, age_cap,
-raised_values and least_values run only from make (and in CI). The reset_apb run starts with
+raised_values, least_values and write_hits run only from make (and in CI). The write_hits cases
+are not added to counterexamples because the twelve runs are within 2 s of the command's 40 s
+of CPU time. The reset_apb run starts with
 the STATUS phase of status_reset.

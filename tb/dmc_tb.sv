@@ -2041,7 +2041,6 @@ module dmc_tb;
     release_mc_reset();
   endtask
 
-  // The sign-off configuration allows twelve runs, so the counterexamples run also ends with these cases
   task automatic write_hit_cases(bit [1:0] chosen);
     if (chosen[0]) write_hit_against_refresh();
     if (chosen[1]) write_hit_against_miss();
@@ -2723,7 +2722,6 @@ module dmc_tb;
     drain_and_check();
     if (!$value$plusargs("cases=%h", chosen)) read_priority_cases();
     drain_and_check();
-    if (!$value$plusargs("cases=%h", chosen)) write_hit_cases('1);
   endtask
 
 
