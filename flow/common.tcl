@@ -106,6 +106,68 @@ proc route_in_detail {drc_report} {
       return
     }
   }
+  reroute_violations $drc_report
+}
+
+# Where the router's calls stall on a few crowded spots, the wires of the
+# nets in the remaining violations are taken out and routed again from
+# their guides. Run 020's repair round stalled at 40, 12 and 10 violations,
+# all within 10 um beside one memory. Run 022's route stalled at 45 to 48
+# on the memories' pin edges, where the nets in violation alone found the
+# same tracks again, so the nets of every pin within 2 um of a violation
+# are taken out with them.
+proc reroute_violations {drc_report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {2 * $dbu}]
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set report [open $drc_report]
+    set text [read $report]
+    close $report
+    set nets {}
+    foreach name [regexp -all -inline {net:\S+} $text] {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    if {[dict size $nets] == 0} {
+      return
+    }
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                          [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+    }
+    foreach inst [$block getInsts] {
+      set outline [$inst getBBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$outline xMax] < $x0 || [$outline xMin] > $x1 || [$outline yMax] < $y0 || [$outline yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+          }
+          set pin [$iterm getBBox]
+          if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    dict for {name net} $nets {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "violations left: wires of [dict size $nets] nets taken out"
+    detailed_route -output_drc $drc_report \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed $::env(ROUTE_SEED)
+  }
 }
 
 # Worst setup slack at SS and worst hold slack at each corner, with the

@@ -146,27 +146,6 @@ if {$::env(ECO_REPAIR) && ($setup < $setup_margin || $hold < 0 || $limits > 0 ||
   global_connect
   global_route -end_incremental
   route_in_detail $build_dir/reports/eco_drc.rpt
-
-  # Where the router's calls stall on a few crowded spots, the wires of the
-  # nets in the remaining violations are taken out and routed again from
-  # their guides. Run 020's round stalled at 40, 12 and 10 violations, all
-  # within 10 um beside one memory.
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    set report [open $build_dir/reports/eco_drc.rpt]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
-    close $report
-    if {[llength $names] == 0} {
-      break
-    }
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "violations left: wires of [llength $names] nets taken out"
-    route_in_detail $build_dir/reports/eco_drc.rpt
-  }
 }
 check_flow_rules 1
 save_stage

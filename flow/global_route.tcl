@@ -12,6 +12,42 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # without overflow; a congested die stops here rather than in detailed
 # routing.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# PIN EDGES
+# A level may take tracks off in front of its memories' pin edges, where
+# every pin climbs from M4 through M5 to M6 within a few um of the edge and
+# through routes then crowd the pins' own nets off their tracks.
+if {[info exists ::env(PIN_EDGE_ADJUSTMENT)] && $::env(PIN_EDGE_ADJUSTMENT) > 0} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(PIN_EDGE_REACH) * $dbu}]
+  set edges 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $::env(PARTITION_NAME)} {
+      continue
+    }
+    set pins [lmap iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      $iterm getBBox
+    }]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $pins { $box xMin }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $pins { $box xMax }]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $pins { $box yMin }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $pins { $box yMax }]]
+    set area [list [expr {double($x0 - $reach) / $dbu}] [expr {double($y0) / $dbu}] \
+                   [expr {double($x1 + $reach) / $dbu}] [expr {double($y1) / $dbu}]]
+    foreach layer $::env(PIN_EDGE_LAYERS) {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment $::env(PIN_EDGE_ADJUSTMENT)
+    }
+    incr edges
+  }
+  puts "pin edges: $edges macros, tracks on $::env(PIN_EDGE_LAYERS) reduced by $::env(PIN_EDGE_ADJUSTMENT) within $::env(PIN_EDGE_REACH) um"
+}
 global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt
 
 # TIMING REPAIR

@@ -138,8 +138,20 @@ export MEMORY_CLOCK_BUFFER  = BUFx8_ASAP7_75t_SL
 # repair and final checks stop on any violation that the router leaves.
 ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_LEAST_SETUP ROUTE_LEAST_HOLD \
                   ROUTE_ITERATIONS ROUTE_CALLS ROUTE_SEED GROUTE_REPAIR ECO_REPAIR ROUTE_OPEN_VIOLATIONS \
-                  NOISE_CURES
+                  NOISE_CURES PIN_EDGE_ADJUSTMENT PIN_EDGE_REACH PIN_EDGE_LAYERS
 export ROUTING_ADJUSTMENT = 0.2
+# With the partitions' views of the scheduler's hit-pending change, global
+# routing asked up to 133% of the tracks beside the pin edge of reorder-
+# buffer bank 1's east half, where read data from the banks to the east
+# passes the pins on its way to the read mux. The detailed router stalled
+# at 45 to 48 shorts and spacing violations on M4 to M6 within 0.3 um of
+# that edge and three other pin edges, and taking out the wires of up to
+# 1,081 nets around them and routing again left 49 (run 022). Global
+# routing therefore keeps through routes off half the tracks in front of
+# every memory's and register file's pins.
+export PIN_EDGE_ADJUSTMENT = 0.5
+export PIN_EDGE_REACH     = 5
+export PIN_EDGE_LAYERS    = M4 M5 M6
 # The gate on setup stood at -100 ps until run 019, whose global route read
 # -110.2 ps on two endpoints and -34 ps or better on the rest; detailed
 # routing gained 53 to 86 ps over the global route's figure in runs 017 and
