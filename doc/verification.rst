@@ -735,7 +735,7 @@ no. place                         change                             now
 29  age_matrix.v:37               read entry 16 never older than     caught by workload
                                   write entry 8
 90  command_scheduler.v:252       the aged-read flag held in reset   caught by counterexamples
-101 command_scheduler.v:336       refresh PRE only when forced       survives
+101 command_scheduler.v:338       refresh PRE only when forced       caught by workload (run 022)
 102 bank_state.v:218              bank 14's row register loaded on   survives
                                   every command but its own ACT
 === ============================= ================================== ==========================
@@ -769,6 +769,13 @@ read entry 14 against write entry 5 of channel 4 held at 0: "WR bank 8 to line 0
 (channel 4 bank 8 row 3a9 column 29) at cycle 12523, but the oldest request in the channel is
 the write of line 003a91e4 (channel 4 bank 4 row 3a9 column 28)". The top's survivors are now
 7, 9 and 19 over all modules and 92, 108 and 109 in control logic.
+
+On the RTL of commit 31bfa38 (run 022) the partition's check catches 28 of 30 and 19 of 20, and
+passes. Mutant 101 is now caught by the second age order phase of the workload run: "DRAM
+channel 4: WR bank 8 to line 003a92ec (channel 4 bank 8 row 3a9 column 29) at cycle 11642, but
+the oldest request in the channel is the write of line 003a91e4 (channel 4 bank 4 row 3a9
+column 28)". The survivors are 8 and 13 over all modules and 102 in control logic. The top's
+check passes at 27 of 30 and 17 of 20 with the same survivors as before.
 
 Running
 -------
