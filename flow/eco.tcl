@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/held_ports.tcl
 # A second round is saved under its own name (SAVE_AS)
 if {[info exists ::env(SAVE_AS)]} {
   set stage $::env(SAVE_AS)
@@ -20,6 +21,7 @@ foreach corner {ss tt ff} {
 # MISSES
 set setup [worst_slack -max -corner ss]
 set hold [tcl::mathfunc::min {*}[lmap corner {ss tt ff} { worst_slack -min -corner $corner }]]
+free_held_ports
 set limits [sta::max_slew_violation_count]
 puts [format "[file tail [file rootname $input_spef]]: setup %.1f ps at SS, hold %.1f ps, %d slew violations" $setup $hold $limits]
 
@@ -30,6 +32,7 @@ puts [format "[file tail [file rootname $input_spef]]: setup %.1f ps at SS, hold
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" ? $::env(ECO_SLEW_MARGIN) : 0}]
 set slew_headroom [sta::max_slew_check_slack_limit]
 set near_slew [expr {$slew_margin > 0 && $slew_headroom < $slew_margin / 100.0}]
+hold_held_ports
 puts [format "worst slew headroom %.1f%% of its limit, margin %s%%" [expr {100.0 * $slew_headroom}] $slew_margin]
 
 # DETOURS
@@ -113,9 +116,11 @@ if {$::env(ECO_REPAIR) && ($setup < $setup_margin || $hold < 0 || $limits > 0 ||
   }
 
   global_route -start_incremental
+  free_held_ports
   report_check_types -max_slew -violators > $build_dir/reports/${stage}_limits_before.rpt
   puts "detours: [split_detours $block $build_dir/reports/${stage}_limits_before.rpt] nets split"
   repair_design -slew_margin $slew_margin
+  hold_held_ports
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }

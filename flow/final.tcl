@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/held_ports.tcl
 open_timed_stage
 
 # FILL
@@ -18,4 +19,6 @@ foreach corner {ss tt ff} {
 }
 report_corners final
 report_clock_skew > $build_dir/reports/final_skew.rpt
+free_held_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_limits.rpt
+hold_held_ports

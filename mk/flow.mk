@@ -49,13 +49,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.hash
 	flow/unit_cells.sh $@ > $(SYNTH_DIR)/unit_cells.txt
 
 # LAYOUT STAGES
-# $(1): stage, $(2): script, $(3): input database or netlist, $(4): settings.
+# $(1): stage, $(2): script, $(3): input database or netlist, $(4): settings,
+# $(5): further scripts that it sources.
 # Every stage also reads the level's own additions, where it has any.
 LEVEL_SETUP = $(wildcard flow/$(DESIGN)/level.tcl)
 
 define layout_stage
 $(BUILD_DIR)/$(1).hash: FORCE $(3)
-	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) $(2) $(3) $(SDC_FILE) $(EXTRA_LEF),$(4) EXTRA_LEF)
+	$$(call hash_stamp,$$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) $(2) $(5) $(3) $(SDC_FILE) $(EXTRA_LEF),$(4) EXTRA_LEF)
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).hash
 	STAGE=$(1) STAGE_INPUT=$(3) $$(call LAYOUT,$(2),$(BUILD_DIR)/$(1).log) > /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
@@ -73,20 +74,20 @@ stage_script = $(or $(wildcard flow/$(DESIGN)/$(1).tcl),flow/$(1).tcl)
 $(eval $(call layout_stage,cts,$(call stage_script,cts),$(BUILD_DIR)/detail.odb,$(CTS_SETTINGS)))
 $(eval $(call layout_stage,groute,flow/global_route.tcl,$(BUILD_DIR)/cts.odb,$(ROUTE_SETTINGS)))
 $(eval $(call layout_stage,route,flow/detail_route.tcl,$(BUILD_DIR)/groute.odb,$(ROUTE_SETTINGS)))
-$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb,$(ROUTE_SETTINGS) DETOUR_BUFFER ECO_SETUP_MARGIN ECO_SLEW_MARGIN))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD_DIR)/route.odb,$(ROUTE_SETTINGS) DETOUR_BUFFER ECO_SETUP_MARGIN ECO_SLEW_MARGIN HELD_PORTS,flow/held_ports.tcl))
 $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb
 # A second repair round, where the level asks for it, mends what the wires
 # of the first round's new and moved cells brought (run 015). It is the eco
 # stage again, with its checks, saved under its own name.
 $(BUILD_DIR)/eco2.hash: FORCE $(BUILD_DIR)/eco.odb
-	$(call hash_stamp,$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) flow/eco.tcl $(BUILD_DIR)/eco.odb $(SDC_FILE) $(EXTRA_LEF),$(ROUTE_SETTINGS) DETOUR_BUFFER ECO_SETUP_MARGIN ECO_SLEW_MARGIN EXTRA_LEF)
+	$(call hash_stamp,$@,tools/tools.mk $(LAYOUT_HOOKS) flow/common.tcl $(LEVEL_SETUP) flow/eco.tcl flow/held_ports.tcl $(BUILD_DIR)/eco.odb $(SDC_FILE) $(EXTRA_LEF),$(ROUTE_SETTINGS) DETOUR_BUFFER ECO_SETUP_MARGIN ECO_SLEW_MARGIN HELD_PORTS EXTRA_LEF)
 
 $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.hash
 	STAGE=eco SAVE_AS=eco2 STAGE_INPUT=$(BUILD_DIR)/eco.odb $(call LAYOUT,flow/eco.tcl,$(BUILD_DIR)/eco2.log) > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/eco2.log; exit 1; }
 $(BUILD_DIR)/eco.spef: $(BUILD_DIR)/eco.odb
 ECO_LAST = $(BUILD_DIR)/$(if $(filter 2,$(ECO_ROUNDS)),eco2,eco).odb
-$(eval $(call layout_stage,final,flow/final.tcl,$(ECO_LAST),FILL_CELLS))
+$(eval $(call layout_stage,final,flow/final.tcl,$(ECO_LAST),FILL_CELLS HELD_PORTS,flow/held_ports.tcl))
 
 # GDS
 # The final DEF with the drawn cells merged in, by KLayout

@@ -176,5 +176,9 @@ export ECO_SETUP_MARGIN   = 20
 # limit at SS, and the flow's final report another at 322.3 ps, which the
 # second round had left (run 019). The rounds keep 3% below each limit.
 export ECO_SLEW_MARGIN    = 3
+# Ports that the functional constraints hold by case analysis, with their
+# values there; the repair rounds and the final report judge the limits of
+# the nets behind them with the ports free.
+export HELD_PORTS         = test_mode=0
 export ROUTE_OPEN_VIOLATIONS = 0
 export ROUTE_SEED         = 1
