@@ -20,3 +20,5 @@ run,level,stage reached,WNS setup SS (ps),TNS (ps),worst hold (ps),overflow,DRC 
 019,ersatz_dmc,GDS; sign-off checks by groups (no whole run),+64.7 (sign-off),0,+7.0 (FF; sign-off),none,0 router violations (flow); rule pass not ended (305 markers at tile 17 um; none recurring so far),116464,"M6 straps across the channels; partition abstract with M1 to M3 blocked whole (66,382 obstruction rectangles a copy, from 1,353,217) and pins holding their stubs; scan_en flow budget from the mean clock arrival; route gate -120 ps; six threads; commit 8e97261; pass: lock design structure equiv placement crossings rtl gatesim macros levels grid parasitics slack corners power lvs drc (383 windows) and the early sdc constrained exceptions; open: size; ir 2.39%/2.41% at the two register files (4.12% in run 018); electrical one pin 323.8 ps against 320 ps; own checks pass: clk_mc 505.0 ps and 79.8 ps; hold cells 9.33%; SLVT 12.48%; scan shift 73 chains; flat +62.3/+5.3"
 020,ersatz_dmc,GDS (flow only; not judged),-28.7,-41.0,+7.9,none,0 router violations (flow; after taking out the wires of 16 nets),120470,"RTL mended for the copy bypass, depth-32 credits, aged batches, bank timers, STATUS and registered resets; six new bench runs pass; partition whole run FAIL: mutants 25 of 30 and record (figures moved); top setup misses by 28.7 ps at SS in the flow with 32 slew violations; ir trial on run 019 netlist 2.10%/2.06%"
 021,ersatz_dmc,GDS; sign-off checks by groups (no whole run),+110.8 (sign-off),0,+8.1 (FF; sign-off),none,0 router violations (flow),120606,"the ports' read side (line entries, beat and spare registers, beat generator) held to the west strip: detailed route +89.9 ps with 27 slew violations (313 in run 020), final +90.0 ps in the flow; layout from commit 17e6826; pass: structure equiv crossings lvs placement grid macros power parasitics slack corners electrical ir (1.92%/1.57%) drc routing lock design rtl bench coverage mutants; fail: gatesim (second age order phase from random starts; listed miss); open: size goals levels; tool: sdc constrained exceptions clocks (audits about two hours a mode); own checks pass: clk_mc 568.9 ps and 66.6 ps; hold cells 8.33%; SLVT 13.13%; flat +84.6/+5.8; partition whole run 25 pass, gatesim fail, mutants 28 of 30, record renewed"
+022,dmc_channel,GDS; whole sign-off run,+75.0 (sign-off),0,+4.1 (FF; sign-off),none,0 router violations (flow),6682,"hit-pending flag keyed on the direction being served (RTL of commit 31bfa38); write_hits bench run fails before, passes after; SIGNOFF PASS with 26 checks; gatesim passes; mutants 28 of 30 and 19 of 20; record renewed; rebuilt from an empty build folder byte for byte"
+022,ersatz_dmc,GDS; sign-off checks by groups (no whole run),+74.9 (sign-off),0,+3.6 (FF; sign-off),none,0 router violations (flow),120565,"route stalled at 45 to 48 violations at memory pin edges until global routing kept half the tracks there (commit 5d3b2d1); electrical failed on test_mode's nets (400.6 ps against 297.4) that case analysis hid from the flow, mended by the repair rounds with held ports free (commit 8965f91); on that layout pass: structure equiv crossings placement lvs grid macros power parasitics slack corners electrical ir (1.93%/1.57%) gatesim levels drc routing; RTL checks pass: lock design rtl bench coverage mutants (27 of 30); open: size goals; tool: sdc constrained exceptions clocks; own checks pass: flat +74.5/+4.1"

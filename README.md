@@ -15,51 +15,49 @@ interface on the bottom edge, and the three M6 bands kept free for the top's spi
 
 ![The routed top](doc/images/ersatz_dmc.png)
 
-*The top after its final stage (run 021): the west strip with the AXI and APB logic, the two
+*The top after its final stage (run 022): the west strip with the AXI and APB logic, the two
 rows of partitions, and the memory band between them with the reorder buffer's banks below the
 write buffer's.*
 
 ## Status
 
-Nothing is signed off. Figures below come from run 021: both levels laid out from commit
-17e6826 (RTL of commit 7ed4fc9) and judged by the sign-off command with the bench of commit
-362dbc8, unless a row names another run.
+The partition is signed off: its whole sign-off run ends in SIGNOFF PASS (run 022). The top
+is not signed off. Figures below come from run 022: the partition laid out from commit 5d3b2d1
+and the top from commit 8965f91 (RTL of commit 31bfa38), judged by the sign-off command with
+the bench of commit 3cb0e7b, unless a row names another run.
 
-- Partition, whole run: 25 checks pass, among them slack (+92.1 ps setup at SS, +5.8 ps hold at
-  FF), electrical, ir, drc, lvs, crossings, mutants (28 of 30, 18 of 20) and the constraint
-  checks; record renewed. It fails gatesim: from random start states the workload run's
-  second age order phase finds a scheduler defect, a refresh placed while writes are served
-  outside a drain closing a row under a queued write hit. It is listed in
-  [doc/verification.rst](doc/verification.rst) (Results) and not mended.
-- Top, by groups (no whole run): structure, equiv, crossings, lvs, placement, grid, macros,
-  power, parasitics, slack (+110.8 ps setup at SS, +8.1 ps hold at FF), corners, electrical,
-  ir (1.92% on VDD, 1.57% on VSS), drc (402 windows), routing, lock, design, rtl, bench,
-  coverage and mutants (27 of 30, 17 of 20) pass. Gatesim fails with the same miss. The
-  project's own checks pass.
-- Open at the top: size (81,360 cells against 54,000), throughput (39.84 GB/s against 115.0,
-  a goal that misstates the requirements' peak as a sustained figure), and levels, which waits
-  for the partition's whole run to pass. The 'tool:' rows for sdc, constrained, exceptions and
-  clocks stand: the command's constraint audit of the routed top took 2 hours 33 minutes for
-  func SS alone, and the command audits the modes one after the other, longer than a session.
+- Partition, whole run: SIGNOFF PASS with 26 checks, among them slack (+75.0 ps setup at SS,
+  +4.1 ps hold at FF), gatesim, electrical, ir, drc, lvs, crossings, mutants (28 of 30, 19 of
+  20) and the constraint checks; record renewed.
+- Top, by groups (no whole run): lock, design, rtl, bench, coverage, mutants (27 of 30, 17 of
+  20), gatesim, levels, structure, equiv, crossings, placement, lvs, grid, power, electrical,
+  parasitics, slack (+74.9 ps setup at SS, +3.6 ps hold at FF), corners, ir (1.93% on VDD,
+  1.57% on VSS), macros, drc (402 windows) and routing pass. The project's own checks pass.
+- Open at the top: size (81,470 cells against 54,000) and throughput (39.84 GB/s against
+  115.0, a goal that misstates the requirements' peak as a sustained figure). The 'tool:' rows
+  for sdc, constrained, exceptions and clocks stand: the command's constraint audit of the
+  routed top runs its modes one after the other, and func SS alone took 2 hours 33 minutes
+  (run 021), longer than a session allows for both.
 - Weaknesses found by reasoning: port_run still gates the AXI output registers straight from
   its synchronizer, and the sign-off crossings check does not judge reset-domain crossings.
+  Row-hit protection for queued writes is checked only in the write_hits run's two cases.
 
 ## Targets
 
 | target | limit | measured |
 |---|---|---|
-| partition setup and hold, both modes, SS/TT/FF | met | +92.1 ps setup at SS, +5.8 ps hold at FF (sign-off command, run 021) |
-| top setup and hold, both modes, SS/TT/FF | met | sign-off command: +110.8 ps setup (func SS), +8.1 ps hold (FF); flow's extraction +90.0 ps and +9.2 ps (run 021) |
-| flat timing across the hierarchy, paths between registers | met | +84.6 ps setup (func, SS), +5.8 ps hold (FF), both modes and three corners, command's parasitics (run 021) |
-| clk_mc insertion / skew across the block | 595 ps / 100 ps | 568.9 ps, 66.6 ps (own check on run 021's layout, command's parasitics) |
-| clk_dfi insertion / skew per partition | 714 ps / 80 ps | 559.4 ps across the block, 8.2 ps (run 021) |
-| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.37%, top 8.33% (run 021) |
-| SLVT share of cells | 32% | partition 5.05%, top 13.13%, whole block 7.37% (run 021) |
-| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.49% and 0.58% on its two rails; top 1.92% on VDD, 1.57% on VSS (run 021) |
-| sustained throughput (workload run) | 115.0 GB/s | 39.84 GB/s (sign-off command's bench, run 021) |
-| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,360 (sign-off's count, run 021) |
-| partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 35,946 (run 021) |
-| mutants caught, all modules / control logic | 85% / 70% | top 27 of 30 / 17 of 20; partition 28 of 30 / 18 of 20 (run 021) |
+| partition setup and hold, both modes, SS/TT/FF | met | +75.0 ps setup at SS, +4.1 ps hold at FF (sign-off command, run 022) |
+| top setup and hold, both modes, SS/TT/FF | met | sign-off command: +74.9 ps setup (func SS), +3.6 ps hold (FF); flow's extraction +60.1 ps and +6.4 ps (run 022) |
+| flat timing across the hierarchy, paths between registers | met | +74.5 ps setup (func, SS), +4.1 ps hold (func, FF), both modes and three corners, command's parasitics (run 022) |
+| clk_mc insertion / skew across the block | 595 ps / 100 ps | 542.5 ps, 75.3 ps (own check on run 022's layout, command's parasitics) |
+| clk_dfi insertion / skew per partition | 714 ps / 80 ps | 518.5 ps across the block, 13.4 ps (run 022) |
+| hold buffers and delay cells, share of cell area | 8% partition, 10% top | partition 1.58%, top 7.19% (run 022) |
+| SLVT share of cells | 32% | partition 5.21%, top 12.11%, whole block 7.19% (run 022) |
+| static IR drop per rail | 3% (2% top, 1% partition) | partition 0.53% on VDD and 0.64% on VSS; top 1.93% on VDD, 1.57% on VSS (run 022) |
+| sustained throughput (workload run) | 115.0 GB/s | 39.84 GB/s (sign-off command's bench, run 022) |
+| top's own cells (sign-off allows 1.5 x 36,000) | 54,000 | 81,470 (sign-off's count, run 022) |
+| partition's own cells (sign-off allows 1.5 x 54,000) | 81,000 | 35,910 (run 022) |
+| mutants caught, all modules / control logic | 85% / 70% | top 27 of 30 / 17 of 20; partition 28 of 30 / 19 of 20 (run 022) |
 
 ## Use
 
@@ -70,8 +68,8 @@ The test command, which CI runs:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
 partition's flow through global placement and scan stitching with its floorplan and scan
 checks, the equivalence of that netlist with the RTL, and the early constraint checks of both
-levels, and the bench runs beyond the command's twelve. It passed in 14 minutes on 15 cores
-(beside other runs), in a fresh clone with an empty HOME, on commit bcd562d; the later commits
+levels, and the bench runs beyond the command's twelve. It passed in 18 minutes on 15 cores
+(beside other runs), in a fresh clone with an empty HOME, on commit 8965f91; the later commits
 change records only.
 
 Other targets:
